@@ -1,0 +1,649 @@
+// ============================================================================
+// settle_angles.sv  SETTLE angles and rotated canonical positions
+// ============================================================================
+
+module settle_angles (
+  input  logic               run_clk,
+  input  logic [7:0]         phase_clk,
+  input  logic [7:0]         phase,
+  input  logic [21:0]        ra,
+  input  logic [21:0]        rb,
+  input  logic [21:0]        rc,
+  input  logic [21:0]        inverse_ra,
+  input  logic [21:0]        inverse_dhh,
+  input  logic [21:0]        root_result,
+  input  logic signed [21:0] a1_z,
+  input  logic signed [21:0] z_difference,
+  input  logic signed [21:0] b0_x,
+  input  logic signed [21:0] b0_y,
+  input  logic signed [21:0] c0_x,
+  input  logic signed [21:0] c0_y,
+  input  logic signed [21:0] b1d_x,
+  input  logic signed [21:0] b1d_y,
+  input  logic signed [21:0] c1d_x,
+  input  logic signed [21:0] c1d_y,
+  input  logic signed [22:0] b0c0_x,
+  input  logic signed [22:0] c0b0_y,
+  output logic signed [21:0] sphi_square,
+  output logic signed [21:0] spsi_square,
+  output logic signed [46:0] radius_sum,
+  output logic signed [46:0] residual_sum,
+  output logic signed [21:0] xa3,
+  output logic signed [21:0] ya3,
+  output logic signed [21:0] xb3,
+  output logic signed [21:0] yb3,
+  output logic signed [21:0] xc3,
+  output logic signed [21:0] yc3
+);
+
+  // ==========================================================================
+  // Copies of frame values
+  // ==========================================================================
+
+  logic signed [21:0] xb0 [1:4];
+  logic signed [21:0] xc0 [1:3];
+  logic signed [21:0] yb0 [1:3];
+  logic signed [21:0] yc0 [1:3];
+  logic signed [22:0] pb  [1:3];
+  logic signed [22:0] qb  [1:3];
+
+  always_ff @(posedge phase_clk[0]) begin
+    xb0[1] <= b0_x;
+    for (int i = 2; i <= 4; i++) begin
+      xb0[i] <= xb0[i-1];
+    end
+  end
+
+  always_ff @(posedge phase_clk[3]) begin
+    xc0[1] <= c0_x;
+    xc0[2] <= xc0[1];
+    xc0[3] <= xc0[2];
+  end
+
+  always_ff @(posedge phase_clk[2]) begin
+    yb0[1] <= b0_y;
+    yb0[2] <= yb0[1];
+    yb0[3] <= yb0[2];
+  end
+
+  always_ff @(posedge phase_clk[5]) begin
+    yc0[1] <= c0_y;
+    yc0[2] <= yc0[1];
+    yc0[3] <= yc0[2];
+  end
+
+  always_ff @(posedge phase_clk[4]) begin
+    pb[1] <= b0c0_x;
+    pb[2] <= pb[1];
+    pb[3] <= pb[2];
+  end
+
+  always_ff @(posedge phase_clk[6]) begin
+    qb[1] <= c0b0_y;
+    qb[2] <= qb[1];
+    qb[3] <= qb[2];
+  end
+
+  // ==========================================================================
+  // Root results
+  // ==========================================================================
+
+  logic [21:0] secant_phi;
+  logic [21:0] cosine_phi;
+  logic [21:0] cosine_psi;
+  logic [21:0] inverse_radius;
+  logic [21:0] root_residual;
+
+  always_ff @(posedge phase_clk[5]) begin
+    secant_phi <= root_result;
+  end
+
+  always_ff @(posedge phase_clk[7]) begin
+    cosine_phi <= root_result;
+  end
+
+  always_ff @(posedge phase_clk[4]) begin
+    cosine_psi <= root_result;
+  end
+
+  always_ff @(posedge phase_clk[0]) begin
+    inverse_radius <= root_result;
+  end
+
+  always_ff @(posedge phase_clk[2]) begin
+    root_residual <= root_result;
+  end
+
+  // ==========================================================================
+  // Lane results
+  // ==========================================================================
+
+  logic signed [21:0] sphi [0:1];
+  logic signed [21:0] upsi;
+  logic signed [21:0] spsi;
+  logic signed [21:0] spp;
+  logic signed [21:0] t1;
+  logic signed [21:0] t2;
+  logic signed [21:0] ya2 [0:5];
+  logic signed [21:0] xb2 [0:3];
+  logic signed [21:0] yb2 [0:4];
+  logic signed [21:0] yc2 [0:4];
+  logic signed [21:0] gamma [0:4];
+  logic signed [21:0] alpha [0:1];
+  logic signed [21:0] beta  [0:1];
+  logic signed [21:0] inverse_radius_square;
+  logic signed [21:0] cos_num;
+  logic signed [21:0] sin_num;
+  logic signed [21:0] cth;
+  logic signed [21:0] sth;
+
+  logic signed [21:0] result_a;
+  logic signed [21:0] result_b;
+  logic signed [21:0] result_c;
+  logic signed [21:0] result_d;
+  logic signed [21:0] result_e;
+  logic signed [21:0] result_f;
+
+  // ==========================================================================
+  // Lane a: sphi 31, gamma 40..43, spsi 46, t2 52, xb2 61
+  // ==========================================================================
+
+  logic signed [21:0] a_a;
+  logic signed [22:0] b_a;
+  logic               first_a;
+  logic               negate_a;
+  logic [1:0]         select_a;
+
+  always_comb begin
+    a_a      = '0;
+    b_a      = '0;
+    first_a  = 1'b1;
+    negate_a = 1'b0;
+    select_a = 2'd1;
+    case (1'b1)
+      phase[7]: begin
+        a_a      = a1_z;
+        b_a      = {1'b0, inverse_ra};
+        select_a = 2'd0;
+      end
+      phase[0]: begin
+        a_a = b0_x;
+        b_a = 23'(b1d_y);
+      end
+      phase[1]: begin
+        a_a      = b1d_x;
+        b_a      = 23'(b0_y);
+        first_a  = 1'b0;
+        negate_a = 1'b1;
+      end
+      phase[2]: begin
+        a_a     = c0_x;
+        b_a     = 23'(c1d_y);
+        first_a = 1'b0;
+      end
+      phase[3]: begin
+        a_a      = c1d_x;
+        b_a      = 23'(c0_y);
+        first_a  = 1'b0;
+        negate_a = 1'b1;
+      end
+      phase[6]: begin
+        a_a      = upsi;
+        b_a      = {1'b0, secant_phi};
+        select_a = 2'd3;
+      end
+      phase[4]: begin
+        a_a      = spp;
+        b_a      = {1'b0, rc};
+        select_a = 2'd2;
+      end
+      phase[5]: begin
+        a_a      = $signed(cosine_psi);
+        b_a      = {1'b0, rc};
+        negate_a = 1'b1;
+        select_a = 2'd2;
+      end
+    endcase
+  end
+
+  settle_mac #(
+    .SHIFT0 (14),
+    .SHIFT1 (18),
+    .SHIFT2 (22),
+    .SHIFT3 (20)
+  ) u_lane_a (
+    .clk          (run_clk),
+    .a            (a_a),
+    .b            (b_a),
+    .first        (first_a),
+    .negate       (negate_a),
+    .round_select (select_a),
+    .sum          (),
+    .result       (result_a)
+  );
+
+  // ==========================================================================
+  // Lane b: upsi 39, alpha 64..66, r2 69..70, cos numerator 83..84
+  // ==========================================================================
+
+  logic signed [21:0] a_b;
+  logic signed [22:0] b_b;
+  logic               first_b;
+  logic               select_b;
+
+  always_comb begin
+    a_b      = '0;
+    b_b      = '0;
+    first_b  = 1'b1;
+    select_b = 1'b0;
+    case (1'b1)
+      phase[7]: begin
+        a_b = z_difference;
+        b_b = {1'b0, inverse_dhh};
+      end
+      phase[0]: begin
+        a_b = xb2[0];
+        b_b = pb[3];
+      end
+      phase[1]: begin
+        a_b     = yb0[3];
+        b_b     = 23'(yb2[1]);
+        first_b = 1'b0;
+      end
+      phase[2]: begin
+        a_b     = yc0[3];
+        b_b     = 23'(yc2[1]);
+        first_b = 1'b0;
+      end
+      phase[5]: begin
+        a_b = alpha[0];
+        b_b = 23'(alpha[0]);
+      end
+      phase[6]: begin
+        a_b     = beta[0];
+        b_b     = 23'(beta[0]);
+        first_b = 1'b0;
+      end
+      phase[3]: begin
+        a_b      = $signed(root_residual);
+        b_b      = 23'(alpha[1]);
+        select_b = 1'b1;
+      end
+      phase[4]: begin
+        a_b      = gamma[4];
+        b_b      = 23'(beta[1]);
+        first_b  = 1'b0;
+        select_b = 1'b1;
+      end
+    endcase
+  end
+
+  settle_mac #(
+    .SHIFT0 (18),
+    .SHIFT1 (21)
+  ) u_lane_b (
+    .clk          (run_clk),
+    .a            (a_b),
+    .b            (b_b),
+    .first        (first_b),
+    .negate       (1'b0),
+    .round_select ({1'b0, select_b}),
+    .sum          (radius_sum),
+    .result       (result_b)
+  );
+
+  // ==========================================================================
+  // Lane c: beta 64..66, sin numerator 83..84, cth 87
+  // ==========================================================================
+
+  logic signed [21:0] a_c;
+  logic signed [22:0] b_c;
+  logic               first_c;
+  logic               negate_c;
+  logic [1:0]         select_c;
+
+  always_comb begin
+    a_c      = '0;
+    b_c      = '0;
+    first_c  = 1'b1;
+    negate_c = 1'b0;
+    select_c = 2'd0;
+    case (1'b1)
+      phase[0]: begin
+        a_c = xb2[0];
+        b_c = qb[3];
+      end
+      phase[1]: begin
+        a_c     = xb0[4];
+        b_c     = 23'(yb2[1]);
+        first_c = 1'b0;
+      end
+      phase[2]: begin
+        a_c     = xc0[3];
+        b_c     = 23'(yc2[1]);
+        first_c = 1'b0;
+      end
+      phase[3]: begin
+        a_c      = gamma[4];
+        b_c      = 23'(alpha[1]);
+        select_c = 2'd1;
+      end
+      phase[4]: begin
+        a_c      = $signed(root_residual);
+        b_c      = 23'(beta[1]);
+        first_c  = 1'b0;
+        negate_c = 1'b1;
+        select_c = 2'd1;
+      end
+      phase[7]: begin
+        a_c      = cos_num;
+        b_c      = 23'(inverse_radius_square);
+        select_c = 2'd2;
+      end
+      default: ;
+    endcase
+  end
+
+  settle_mac #(
+    .SHIFT0 (18),
+    .SHIFT1 (21),
+    .SHIFT2 (19)
+  ) u_lane_c (
+    .clk          (run_clk),
+    .a            (a_c),
+    .b            (b_c),
+    .first        (first_c),
+    .negate       (negate_c),
+    .round_select (select_c),
+    .sum          (),
+    .result       (result_c)
+  );
+
+  // ==========================================================================
+  // Lane d: sphi squared 34, residual 70..72, 1/r^2 81, xa3 91, ya3 92
+  // ==========================================================================
+
+  logic signed [21:0] a_d;
+  logic signed [22:0] b_d;
+  logic               first_d;
+  logic               negate_d;
+
+  always_comb begin
+    a_d      = '0;
+    b_d      = '0;
+    first_d  = 1'b1;
+    negate_d = 1'b0;
+    case (1'b1)
+      phase[2]: begin
+        a_d = sphi[0];
+        b_d = 23'(sphi[0]);
+      end
+      phase[6]: begin
+        a_d = alpha[0];
+        b_d = 23'(alpha[0]);
+      end
+      phase[7]: begin
+        a_d     = beta[0];
+        b_d     = 23'(beta[0]);
+        first_d = 1'b0;
+      end
+      phase[0]: begin
+        a_d      = gamma[3];
+        b_d      = 23'(gamma[3]);
+        first_d  = 1'b0;
+        negate_d = 1'b1;
+      end
+      phase[1]: begin
+        a_d = $signed(inverse_radius);
+        b_d = {1'b0, inverse_radius};
+      end
+      phase[3]: begin
+        a_d      = ya2[5];
+        b_d      = 23'(sth);
+        negate_d = 1'b1;
+      end
+      phase[4]: begin
+        a_d = ya2[5];
+        b_d = 23'(cth);
+      end
+      default: ;
+    endcase
+  end
+
+  settle_mac #(
+    .SHIFT0 (20)
+  ) u_lane_d (
+    .clk          (run_clk),
+    .a            (a_d),
+    .b            (b_d),
+    .first        (first_d),
+    .negate       (negate_d),
+    .round_select (2'd0),
+    .sum          (residual_sum),
+    .result       (result_d)
+  );
+
+  // ==========================================================================
+  // Lane e: ya2 48, spp 49, yb3 90..91, yc3 92..93
+  // ==========================================================================
+
+  logic signed [21:0] a_e;
+  logic signed [22:0] b_e;
+  logic               first_e;
+  logic               negate_e;
+  logic               select_e;
+
+  always_comb begin
+    a_e      = '0;
+    b_e      = '0;
+    first_e  = 1'b1;
+    negate_e = 1'b0;
+    select_e = 1'b1;
+    case (1'b1)
+      phase[0]: begin
+        a_e      = $signed(cosine_phi);
+        b_e      = {1'b0, ra};
+        select_e = 1'b0;
+      end
+      phase[1]: begin
+        a_e = spsi;
+        b_e = 23'(sphi[1]);
+      end
+      phase[2]: begin
+        a_e = xb2[3];
+        b_e = 23'(sth);
+      end
+      phase[3]: begin
+        a_e     = yb2[4];
+        b_e     = 23'(cth);
+        first_e = 1'b0;
+      end
+      phase[4]: begin
+        a_e      = xb2[3];
+        b_e      = 23'(sth);
+        negate_e = 1'b1;
+      end
+      phase[5]: begin
+        a_e     = yc2[4];
+        b_e     = 23'(cth);
+        first_e = 1'b0;
+      end
+      default: ;
+    endcase
+  end
+
+  settle_mac #(
+    .SHIFT0 (22),
+    .SHIFT1 (20)
+  ) u_lane_e (
+    .clk          (run_clk),
+    .a            (a_e),
+    .b            (b_e),
+    .first        (first_e),
+    .negate       (negate_e),
+    .round_select ({1'b0, select_e}),
+    .sum          (),
+    .result       (result_e)
+  );
+
+  // ==========================================================================
+  // Lane f: t1 48, spsi squared 49, sth 87, xb3 90..91, xc3 92..93
+  // ==========================================================================
+
+  logic signed [21:0] a_f;
+  logic signed [22:0] b_f;
+  logic               first_f;
+  logic               negate_f;
+  logic [1:0]         select_f;
+
+  always_comb begin
+    a_f      = '0;
+    b_f      = '0;
+    first_f  = 1'b1;
+    negate_f = 1'b0;
+    select_f = 2'd1;
+    case (1'b1)
+      phase[0]: begin
+        a_f      = $signed(cosine_phi);
+        b_f      = {1'b0, rb};
+        negate_f = 1'b1;
+        select_f = 2'd0;
+      end
+      phase[1]: begin
+        a_f = spsi;
+        b_f = 23'(spsi);
+      end
+      phase[7]: begin
+        a_f      = sin_num;
+        b_f      = 23'(inverse_radius_square);
+        select_f = 2'd2;
+      end
+      phase[2]: begin
+        a_f = xb2[3];
+        b_f = 23'(cth);
+      end
+      phase[3]: begin
+        a_f      = yb2[4];
+        b_f      = 23'(sth);
+        first_f  = 1'b0;
+        negate_f = 1'b1;
+      end
+      phase[4]: begin
+        a_f      = xb2[3];
+        b_f      = 23'(cth);
+        negate_f = 1'b1;
+      end
+      phase[5]: begin
+        a_f      = yc2[4];
+        b_f      = 23'(sth);
+        first_f  = 1'b0;
+        negate_f = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  settle_mac #(
+    .SHIFT0 (22),
+    .SHIFT1 (20),
+    .SHIFT2 (19)
+  ) u_lane_f (
+    .clk          (run_clk),
+    .a            (a_f),
+    .b            (b_f),
+    .first        (first_f),
+    .negate       (negate_f),
+    .round_select (select_f),
+    .sum          (),
+    .result       (result_f)
+  );
+
+  // ==========================================================================
+  // Result registers by write phase
+  // ==========================================================================
+
+  function automatic logic signed [21:0] clamp22(input logic signed [22:0] value);
+    if (value > 23'sd2097151) begin
+      return 22'sd2097151;
+    end
+    if (value < -23'sd2097152) begin
+      return -22'sd2097152;
+    end
+    return 22'(value);
+  endfunction
+
+  // spsi 48, 1/r at 80 is captured above
+  always_ff @(posedge phase_clk[0]) begin
+    spsi <= result_a;
+  end
+
+  // sphi 33, upsi 41, cth and sth 89
+  always_ff @(posedge phase_clk[1]) begin
+    sphi[0] <= result_a;
+    sphi[1] <= sphi[0];
+    upsi    <= result_b;
+    cth     <= result_c;
+    sth     <= result_f;
+  end
+
+  // ya2 and t1 50
+  always_ff @(posedge phase_clk[2]) begin
+    ya2[0] <= result_e;
+    for (int i = 1; i <= 5; i++) begin
+      ya2[i] <= ya2[i-1];
+    end
+    t1 <= result_f;
+  end
+
+  // spp and spsi squared 51, 1/r^2 83
+  always_ff @(posedge phase_clk[3]) begin
+    spp                   <= result_e;
+    spsi_square           <= result_f;
+    inverse_radius_square <= result_d;
+  end
+
+  // sphi squared 36, alpha and beta 68
+  always_ff @(posedge phase_clk[4]) begin
+    sphi_square <= result_d;
+    alpha[0]    <= result_b;
+    alpha[1]    <= alpha[0];
+    beta[0]     <= result_c;
+    beta[1]     <= beta[0];
+  end
+
+  // gamma 45, xa3, xb3 and yb3 93
+  always_ff @(posedge phase_clk[5]) begin
+    gamma[0] <= result_a;
+    for (int i = 1; i <= 4; i++) begin
+      gamma[i] <= gamma[i-1];
+    end
+    xa3 <= result_d;
+    xb3 <= result_f;
+    yb3 <= result_e;
+  end
+
+  // t2 54, numerators 86, ya3 94
+  always_ff @(posedge phase_clk[6]) begin
+    t2      <= result_a;
+    cos_num <= result_b;
+    sin_num <= result_c;
+    ya3     <= result_d;
+  end
+
+  // yb2 and yc2 55, xb2 63, xc3 and yc3 95
+  always_ff @(posedge phase_clk[7]) begin
+    yb2[0] <= clamp22(23'(t1) - 23'(t2));
+    yc2[0] <= clamp22(23'(t1) + 23'(t2));
+    for (int i = 1; i <= 4; i++) begin
+      yb2[i] <= yb2[i-1];
+      yc2[i] <= yc2[i-1];
+    end
+    xb2[0] <= result_a;
+    for (int i = 1; i <= 3; i++) begin
+      xb2[i] <= xb2[i-1];
+    end
+    xc3 <= result_f;
+    yc3 <= result_e;
+  end
+
+endmodule

@@ -57,8 +57,10 @@ module shake_engine #(
   import icu_pkg::*;
 
   localparam int ENTRIES       = 16;
+  localparam int HEAVY_SLOTS   = 8;
+  localparam int STORE_SLOTS   = 20;
   localparam int ITERATION_CAP = 16;
-  localparam int SOURCES       = 2 * LANES;
+  localparam int SOURCES       = LANES;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -113,6 +115,8 @@ module shake_engine #(
   logic [LANES-1:0][3:0]              type_slot_j;
   logic [LANES-1:0][3:0]              type_i;
   logic [LANES-1:0][3:0]              type_j;
+  logic [LANES-1:0][3:0]              lane_final_slot_i;
+  logic [LANES-1:0][3:0]              lane_final_slot_j;
   logic [LANES-1:0][3:0]              final_slot_i;
   logic [LANES-1:0][3:0]              final_slot_j;
   logic [LANES-1:0][95:0]             final_x_i;
@@ -131,19 +135,26 @@ module shake_engine #(
   logic [LANES-1:0][3:0]              write_slot_j;
   logic [LANES-1:0][95:0]             write_x_i;
   logic [LANES-1:0][95:0]             write_x_j;
-  logic [SOURCES-1:0][95:0]           forward_x;
+  logic [LANES-1:0][2:0][35:0]        lane_product_i_low;
+  logic [LANES-1:0][2:0][35:0]        lane_product_i_high;
+  logic [LANES-1:0][2:0][35:0]        lane_product_j_low;
+  logic [LANES-1:0][2:0][35:0]        lane_product_j_high;
 
   // load and store datapath
   logic             accept;
   logic             load_valid;
   logic [3:0]       load_slot;
+  logic             load_heavy;
   logic [95:0]      load_x;
   logic [3:0]       load_type;
   logic [8:0]       load_atom;
   logic [3:0]       store_slot;
+  logic             store_heavy;
   logic [8:0]       store_atom;
   logic [3:0]       written_slot;
+  logic             written_heavy;
   logic [3:0]       request_slot;
+  logic             request_heavy;
   logic [8:0]       request_atom;
   logic             loaded_vector;
   logic [3:0]       loaded_bond;
@@ -151,6 +162,11 @@ module shake_engine #(
   logic             written;
   logic             stalled;
   logic             transfer_busy;
+  logic             borrow;
+  logic [23:0]      borrow_factor_i;
+  logic [23:0]      borrow_factor_j;
+  logic [71:0]      borrow_vector_i;
+  logic [71:0]      borrow_vector_j;
 
   // ==========================================================================
   // Group entries
@@ -190,10 +206,13 @@ module shake_engine #(
 
   // One atom read a cycle, heavy atom first. A hydrogen also defines its bond
   // and asks for the bond's BPAR word, so it waits for both request slots.
+  // Heavy atoms are given slots in load order, and a hydrogen's slot is the
+  // number of its bond.
   logic [4:0] atoms;
   logic [3:0] bonds;
   logic [1:0] member;
-  logic [3:0] heavy_slot;
+  logic [2:0] heavy_slot;
+  logic [2:0] heavy_next;
   logic       read_free;
   logic       parameter_free;
   logic       fits;
@@ -206,6 +225,7 @@ module shake_engine #(
   assign read_free      = !bank_rd_req || bank_rd_gnt;
   assign parameter_free = !b_req || b_gnt;
   assign fits           = (atoms + 5'd1 + 5'(head_count)) <= 5'(ENTRIES);
+  assign heavy_next     = 3'(atoms[3:0] - bonds);
 
   always_comb begin
     take   = 1'b0;
@@ -250,7 +270,7 @@ module shake_engine #(
 
   always_ff @(posedge clk) begin
     if (take && (member == 2'd0)) begin
-      heavy_slot <= atoms[3:0];
+      heavy_slot <= heavy_next;
     end
   end
 
@@ -264,12 +284,11 @@ module shake_engine #(
     logic       store;
     logic [3:0] slot;
     logic       heavy;
-    logic [3:0] bond;
     logic [8:0] atom;
   } route_t;
 
   logic                     store_read;
-  logic [3:0]               store_pick;
+  logic [4:0]               store_pick;
   route_t                   request_route;
   route_t                   route;
   route_t [RD_LAT-1:0]      route_delay;
@@ -288,15 +307,13 @@ module shake_engine #(
   always_ff @(posedge clk) begin
     if (take) begin
       request_route.store <= 1'b0;
-      request_route.slot  <= atoms[3:0];
+      request_route.slot  <= (member == 2'd0) ? {1'b0, heavy_next} : bonds;
       request_route.heavy <= (member == 2'd0);
-      request_route.bond  <= bonds;
       request_route.atom  <= (member == 2'd0) ? head_heavy : head_hydrogen[member - 2'd1];
     end else if (store_read) begin
       request_route.store <= 1'b1;
-      request_route.slot  <= store_pick;
-      request_route.heavy <= 1'b0;
-      request_route.bond  <= '0;
+      request_route.slot  <= request_slot;
+      request_route.heavy <= request_heavy;
       request_route.atom  <= request_atom;
     end
   end
@@ -440,16 +457,26 @@ module shake_engine #(
   // ==========================================================================
 
   // Each atom is read once more, its velocity corrected and both words
-  // written. An atom whose read data was not taken is read again.
-  logic [ENTRIES-1:0] present;
-  logic [ENTRIES-1:0] finished;
-  logic [ENTRIES-1:0] reserved;
-  logic [ENTRIES-1:0] waiting;
-  logic               stored;
+  // written. An atom whose read data was not taken is read again. Store slots
+  // 0 to 7 are the heavy atoms and 8 to 19 the hydrogens.
+  logic [STORE_SLOTS-1:0] present;
+  logic [STORE_SLOTS-1:0] finished;
+  logic [STORE_SLOTS-1:0] reserved;
+  logic [STORE_SLOTS-1:0] waiting;
+  logic                   stored;
+  logic [4:0]             heavies;
+  logic [4:0]             returned_pick;
+  logic [4:0]             written_pick;
+
+  assign heavies = atoms - 5'(bonds);
 
   always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      present[entry] = (5'(entry) < atoms);
+    for (int entry = 0; entry < STORE_SLOTS; entry++) begin
+      if (entry < HEAVY_SLOTS) begin
+        present[entry] = (5'(entry) < heavies);
+      end else begin
+        present[entry] = (4'(entry - HEAVY_SLOTS) < bonds);
+      end
     end
   end
 
@@ -459,14 +486,17 @@ module shake_engine #(
 
   always_comb begin
     store_pick = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+    for (int entry = STORE_SLOTS - 1; entry >= 0; entry--) begin
       if (waiting[entry]) begin
-        store_pick = 4'(entry);
+        store_pick = 5'(entry);
       end
     end
   end
 
-  assign request_slot = store_pick;
+  assign request_heavy = (store_pick < 5'(HEAVY_SLOTS));
+  assign request_slot  = request_heavy ? store_pick[3:0] : 4'(store_pick - 5'(HEAVY_SLOTS));
+  assign returned_pick = route.heavy ? 5'(route.slot) : 5'(route.slot) + 5'(HEAVY_SLOTS);
+  assign written_pick  = written_heavy ? 5'(written_slot) : 5'(written_slot) + 5'(HEAVY_SLOTS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -480,11 +510,11 @@ module shake_engine #(
         reserved[store_pick] <= 1'b1;
       end
       if (bank_rd_valid && route.store && !accept) begin
-        reserved[route.slot] <= 1'b0;
+        reserved[returned_pick] <= 1'b0;
       end
       if (written) begin
-        finished[written_slot] <= 1'b1;
-        reserved[written_slot] <= 1'b0;
+        finished[written_pick] <= 1'b1;
+        reserved[written_pick] <= 1'b0;
       end
     end
   end
@@ -551,8 +581,8 @@ module shake_engine #(
     .insert_valid    (insert_valid),
     .insert_bond     (bonds),
     .insert_position (member - 2'd1),
-    .insert_slot_i   (heavy_slot),
-    .insert_slot_j   (atoms[3:0]),
+    .insert_slot_i   ({1'b0, heavy_slot}),
+    .insert_slot_j   (bonds),
     .start           (iteration_start),
     .stage_valid     (stage_valid),
     .stage_slot_i    (stage_slot_i),
@@ -570,12 +600,9 @@ module shake_engine #(
   // Lanes
   // ==========================================================================
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      forward_x[2*lane]   = write_x_i[lane];
-      forward_x[2*lane+1] = write_x_j[lane];
-    end
-  end
+  // The load and store run on the first lane's multipliers while no bond is
+  // in flight.
+  assign borrow = (state == LOAD) || (state == FILL) || (state == STORE);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     shake_lane #(
@@ -583,6 +610,7 @@ module shake_engine #(
     ) u_lane (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .issue_valid     (issue_valid[lane]),
       .issue_last      (issue_last[lane]),
       .issue_bond      (issue_bond[lane]),
@@ -598,13 +626,14 @@ module shake_engine #(
       .read_slot_j     (lane_read_slot_j[lane]),
       .read_x_i        (read_x_i[lane]),
       .read_x_j        (read_x_j[lane]),
-      .forward_x       (forward_x),
+      .forward_x_i     (write_x_i),
+      .forward_x_j     (write_x_j),
       .type_slot_i     (type_slot_i[lane]),
       .type_slot_j     (type_slot_j[lane]),
       .type_i          (type_i[lane]),
       .type_j          (type_j[lane]),
-      .final_slot_i    (final_slot_i[lane]),
-      .final_slot_j    (final_slot_j[lane]),
+      .final_slot_i    (lane_final_slot_i[lane]),
+      .final_slot_j    (lane_final_slot_j[lane]),
       .final_x_i       (final_x_i[lane]),
       .final_x_j       (final_x_j[lane]),
       .length_bond     (length_bond[lane]),
@@ -617,6 +646,16 @@ module shake_engine #(
       .residual_valid  (residual_valid[lane]),
       .residual_last   (residual_last[lane]),
       .residual        (residual[lane]),
+      .borrow          ((lane == 0) && borrow),
+      .hold            ((lane == 0) && stalled),
+      .borrow_factor_i (borrow_factor_i),
+      .borrow_factor_j (borrow_factor_j),
+      .borrow_vector_i (borrow_vector_i),
+      .borrow_vector_j (borrow_vector_j),
+      .product_i_low   (lane_product_i_low[lane]),
+      .product_i_high  (lane_product_i_high[lane]),
+      .product_j_low   (lane_product_j_low[lane]),
+      .product_j_high  (lane_product_j_high[lane]),
       .write_valid     (write_valid[lane]),
       .write_slot_i    (write_slot_i[lane]),
       .write_slot_j    (write_slot_j[lane]),
@@ -629,48 +668,61 @@ module shake_engine #(
   // Scratch file and bond table
   // ==========================================================================
 
-  // The store borrows the first lane's stage-1 read ports, which are idle
-  // while a batch is stored.
+  // The store borrows the first lane's read ports of stages 1 and 10, which
+  // are idle while a batch is stored, and takes the bank of the atom.
+  logic [95:0] store_current_x;
+  logic [95:0] store_fetch_x;
+
   always_comb begin
-    read_slot_i = lane_read_slot_i;
-    read_slot_j = lane_read_slot_j;
+    read_slot_i  = lane_read_slot_i;
+    read_slot_j  = lane_read_slot_j;
+    final_slot_i = lane_final_slot_i;
+    final_slot_j = lane_final_slot_j;
     if (state == STORE) begin
-      read_slot_i[0] = route.slot;
-      read_slot_j[0] = store_slot;
+      read_slot_i[0]  = route.slot;
+      read_slot_j[0]  = route.slot;
+      final_slot_i[0] = store_slot;
+      final_slot_j[0] = store_slot;
     end
   end
+
+  assign store_current_x = route.heavy ? read_x_i[0] : read_x_j[0];
+  assign store_fetch_x   = store_heavy ? final_x_i[0] : final_x_j[0];
 
   shake_scratch #(
     .LANES (LANES)
   ) u_scratch (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .load_valid   (load_valid),
-    .load_slot    (load_slot),
-    .load_x       (load_x),
-    .load_type    (load_type),
-    .load_atom    (load_atom),
-    .write_valid  (write_valid),
-    .write_slot_i (write_slot_i),
-    .write_slot_j (write_slot_j),
-    .write_x_i    (write_x_i),
-    .write_x_j    (write_x_j),
-    .read_slot_i  (read_slot_i),
-    .read_slot_j  (read_slot_j),
-    .read_x_i     (read_x_i),
-    .read_x_j     (read_x_j),
-    .type_slot_i  (type_slot_i),
-    .type_slot_j  (type_slot_j),
-    .type_i       (type_i),
-    .type_j       (type_j),
-    .final_slot_i (final_slot_i),
-    .final_slot_j (final_slot_j),
-    .final_x_i    (final_x_i),
-    .final_x_j    (final_x_j),
-    .request_slot (request_slot),
-    .request_atom (request_atom),
-    .store_slot   (store_slot),
-    .store_atom   (store_atom)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .load_valid    (load_valid),
+    .load_slot     (load_slot),
+    .load_heavy    (load_heavy),
+    .load_x        (load_x),
+    .load_type     (load_type),
+    .load_atom     (load_atom),
+    .write_valid   (write_valid),
+    .write_slot_i  (write_slot_i),
+    .write_slot_j  (write_slot_j),
+    .write_x_i     (write_x_i),
+    .write_x_j     (write_x_j),
+    .read_slot_i   (read_slot_i),
+    .read_slot_j   (read_slot_j),
+    .read_x_i      (read_x_i),
+    .read_x_j      (read_x_j),
+    .type_slot_i   (type_slot_i),
+    .type_slot_j   (type_slot_j),
+    .type_i        (type_i),
+    .type_j        (type_j),
+    .final_slot_i  (final_slot_i),
+    .final_slot_j  (final_slot_j),
+    .final_x_i     (final_x_i),
+    .final_x_j     (final_x_j),
+    .request_slot  (request_slot),
+    .request_heavy (request_heavy),
+    .request_atom  (request_atom),
+    .store_slot    (store_slot),
+    .store_heavy   (store_heavy),
+    .store_atom    (store_atom)
   );
 
   shake_bonds #(
@@ -697,41 +749,51 @@ module shake_engine #(
   // ==========================================================================
 
   shake_transfer u_transfer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .dt_q         (dt_q),
-    .inv_dt       (inv_dt),
-    .return_valid (bank_rd_valid),
-    .return_store (route.store),
-    .return_slot  (route.slot),
-    .return_heavy (route.heavy),
-    .return_bond  (route.bond),
-    .return_atom  (route.atom),
-    .return_pos   (bank_rd_pos),
-    .return_vel   (bank_rd_vel),
-    .accept       (accept),
-    .load_valid   (load_valid),
-    .load_slot    (load_slot),
-    .load_x       (load_x),
-    .load_type    (load_type),
-    .load_atom    (load_atom),
-    .current_x    (read_x_i[0]),
-    .fetch_slot   (store_slot),
-    .fetch_x      (read_x_j[0]),
-    .fetch_atom   (store_atom),
-    .written_slot (written_slot),
-    .vector_valid (loaded_vector),
-    .vector_bond  (loaded_bond),
-    .vector       (loaded_vector_value),
-    .wr_req       (bank_wr_req),
-    .wr_gnt       (bank_wr_gnt),
-    .wr_atom      (bank_wr_atom),
-    .wr_pos       (bank_wr_pos),
-    .wr_vel       (bank_wr_vel),
-    .written      (written),
-    .stalled      (stalled),
-    .busy         (transfer_busy)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .dt_q            (dt_q),
+    .inv_dt          (inv_dt),
+    .return_valid    (bank_rd_valid),
+    .return_store    (route.store),
+    .return_slot     (route.slot),
+    .return_heavy    (route.heavy),
+    .return_atom     (route.atom),
+    .return_pos      (bank_rd_pos),
+    .return_vel      (bank_rd_vel),
+    .accept          (accept),
+    .load_valid      (load_valid),
+    .load_slot       (load_slot),
+    .load_heavy      (load_heavy),
+    .load_x          (load_x),
+    .load_type       (load_type),
+    .load_atom       (load_atom),
+    .current_x       (store_current_x),
+    .fetch_slot      (store_slot),
+    .fetch_heavy     (store_heavy),
+    .fetch_x         (store_fetch_x),
+    .fetch_atom      (store_atom),
+    .written_slot    (written_slot),
+    .written_heavy   (written_heavy),
+    .borrow_factor_i (borrow_factor_i),
+    .borrow_factor_j (borrow_factor_j),
+    .borrow_vector_i (borrow_vector_i),
+    .borrow_vector_j (borrow_vector_j),
+    .product_i_low   (lane_product_i_low[0]),
+    .product_i_high  (lane_product_i_high[0]),
+    .product_j_low   (lane_product_j_low[0]),
+    .product_j_high  (lane_product_j_high[0]),
+    .vector_valid    (loaded_vector),
+    .vector_bond     (loaded_bond),
+    .vector          (loaded_vector_value),
+    .wr_req          (bank_wr_req),
+    .wr_gnt          (bank_wr_gnt),
+    .wr_atom         (bank_wr_atom),
+    .wr_pos          (bank_wr_pos),
+    .wr_vel          (bank_wr_vel),
+    .written         (written),
+    .stalled         (stalled),
+    .busy            (transfer_busy)
   );
 
   assign bank_wr_mask = 2'b11;

@@ -30,8 +30,8 @@ module shake_issue #(
   output logic [LANES-1:0][3:0]              issue_bond,
   output logic [LANES-1:0][3:0]              issue_slot_i,
   output logic [LANES-1:0][3:0]              issue_slot_j,
-  output logic [LANES-1:0][2*LANES-1:0]      issue_forward_i,
-  output logic [LANES-1:0][2*LANES-1:0]      issue_forward_j
+  output logic [LANES-1:0][LANES-1:0]        issue_forward_i,
+  output logic [LANES-1:0][LANES-1:0]        issue_forward_j
 );
 
   localparam int BONDS = 12;
@@ -117,7 +117,9 @@ module shake_issue #(
 
   // A bond waits while a bond in stages 1 to 9 writes one of its entries. A
   // writer in stage 10 is forwarded from its stage-11 register in the next
-  // cycle. A second lane also waits for the first lane's candidate.
+  // cycle. A second lane also waits for the first lane's candidate. A heavy
+  // atom is always the i of its bonds and never shares an entry with a
+  // hydrogen, so only slots of one kind are compared.
   logic [LANES-1:0] hazard;
 
   always_comb begin
@@ -130,23 +132,17 @@ module shake_issue #(
         for (int stage = 1; stage <= 9; stage++) begin
           if (stage_valid[other][stage]
               && ((stage_slot_i[other][stage] == issue_slot_i[lane])
-               || (stage_slot_j[other][stage] == issue_slot_i[lane])
-               || (stage_slot_i[other][stage] == issue_slot_j[lane])
                || (stage_slot_j[other][stage] == issue_slot_j[lane]))) begin
             hazard[lane] = 1'b1;
           end
         end
 
-        issue_forward_i[lane][2*other]   = stage_valid[other][10] && (stage_slot_i[other][10] == issue_slot_i[lane]);
-        issue_forward_i[lane][2*other+1] = stage_valid[other][10] && (stage_slot_j[other][10] == issue_slot_i[lane]);
-        issue_forward_j[lane][2*other]   = stage_valid[other][10] && (stage_slot_i[other][10] == issue_slot_j[lane]);
-        issue_forward_j[lane][2*other+1] = stage_valid[other][10] && (stage_slot_j[other][10] == issue_slot_j[lane]);
+        issue_forward_i[lane][other] = stage_valid[other][10] && (stage_slot_i[other][10] == issue_slot_i[lane]);
+        issue_forward_j[lane][other] = stage_valid[other][10] && (stage_slot_j[other][10] == issue_slot_j[lane]);
       end
 
       for (int earlier = 0; earlier < lane; earlier++) begin
         if ((issue_slot_i[earlier] == issue_slot_i[lane])
-            || (issue_slot_j[earlier] == issue_slot_i[lane])
-            || (issue_slot_i[earlier] == issue_slot_j[lane])
             || (issue_slot_j[earlier] == issue_slot_j[lane])) begin
           hazard[lane] = 1'b1;
         end

@@ -3,10 +3,11 @@
 // ============================================================================
 
 module shake_lane #(
-  parameter int SOURCES = 2
+  parameter int SOURCES = 1
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // issue
   input  logic                      issue_valid,
@@ -28,7 +29,8 @@ module shake_lane #(
   output logic [3:0]                read_slot_j,
   input  logic [95:0]               read_x_i,
   input  logic [95:0]               read_x_j,
-  input  logic [SOURCES-1:0][95:0]  forward_x,
+  input  logic [SOURCES-1:0][95:0]  forward_x_i,
+  input  logic [SOURCES-1:0][95:0]  forward_x_j,
   output logic [3:0]                type_slot_i,
   output logic [3:0]                type_slot_j,
   input  logic [3:0]                type_i,
@@ -51,6 +53,18 @@ module shake_lane #(
   output logic                      residual_valid,
   output logic                      residual_last,
   output logic [23:0]               residual,
+
+  // load and store products on the stage-9 multipliers
+  input  logic                      borrow,
+  input  logic                      hold,
+  input  logic [23:0]               borrow_factor_i,
+  input  logic [23:0]               borrow_factor_j,
+  input  logic [71:0]               borrow_vector_i,
+  input  logic [71:0]               borrow_vector_j,
+  output logic [2:0][35:0]          product_i_low,
+  output logic [2:0][35:0]          product_i_high,
+  output logic [2:0][35:0]          product_j_low,
+  output logic [2:0][35:0]          product_j_high,
 
   // corrected positions, stage 11
   output logic                      write_valid,
@@ -113,8 +127,8 @@ module shake_lane #(
     current_i = (|forward_i) ? '0 : read_x_i;
     current_j = (|forward_j) ? '0 : read_x_j;
     for (int source = 0; source < SOURCES; source++) begin
-      current_i = current_i | ({96{forward_i[source]}} & forward_x[source]);
-      current_j = current_j | ({96{forward_j[source]}} & forward_x[source]);
+      current_i = current_i | ({96{forward_i[source]}} & forward_x_i[source]);
+      current_j = current_j | ({96{forward_j[source]}} & forward_x_j[source]);
     end
   end
 
@@ -276,6 +290,8 @@ module shake_lane #(
   logic signed [48:0] weighted_j;
   logic signed [26:0] share_i;
   logic signed [26:0] share_j;
+  logic signed [23:0] factor_i_next;
+  logic signed [23:0] factor_j_next;
   logic signed [23:0] factor_i;
   logic signed [23:0] factor_j;
 
@@ -286,29 +302,47 @@ module shake_lane #(
   assign share_i    = 27'(weighted_i >>> 22);
   assign share_j    = 27'(weighted_j >>> 22);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (share_i > 27'sd8388607) begin
-      factor_i <= 24'sh7fffff;
+      factor_i_next = 24'sh7fffff;
     end else if (share_i < -27'sd8388608) begin
-      factor_i <= 24'sh800000;
+      factor_i_next = 24'sh800000;
     end else begin
-      factor_i <= share_i[23:0];
+      factor_i_next = share_i[23:0];
     end
 
     if (share_j > 27'sd8388607) begin
-      factor_j <= 24'sh7fffff;
+      factor_j_next = 24'sh7fffff;
     end else if (share_j < -27'sd8388608) begin
-      factor_j <= 24'sh800000;
+      factor_j_next = 24'sh800000;
     end else begin
-      factor_j <= share_j[23:0];
+      factor_j_next = share_j[23:0];
     end
+  end
+
+  // The batch load and store borrow the multipliers of stage 9, which are
+  // idle then. Their operand and product registers hold while a store write
+  // waits for its grant.
+  logic multiply_clock;
+
+  clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (!hold),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clock)
+  );
+
+  always_ff @(posedge multiply_clock) begin
+    factor_i <= borrow ? borrow_factor_i : factor_i_next;
+    factor_j <= borrow ? borrow_factor_j : factor_j_next;
   end
 
   // ==========================================================================
   // Stage 9: corrections along the old bond vector, partial products
   // ==========================================================================
 
-  logic signed [23:0] direction       [3];
+  logic signed [23:0] direction_i     [3];
+  logic signed [23:0] direction_j     [3];
   logic signed [35:0] move_i_low      [3];
   logic signed [35:0] move_i_high     [3];
   logic signed [35:0] move_j_low      [3];
@@ -318,20 +352,30 @@ module shake_lane #(
 
   assign vector_bond = bond[8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiply_clock) begin
     for (int c = 0; c < 3; c++) begin
-      direction[c] <= r_old[c*24 +: 24];
+      direction_i[c] <= borrow ? borrow_vector_i[c*24 +: 24] : r_old[c*24 +: 24];
+      direction_j[c] <= borrow ? borrow_vector_j[c*24 +: 24] : r_old[c*24 +: 24];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiply_clock) begin
     for (int c = 0; c < 3; c++) begin
-      move_i_low[c]      <= factor_i * $signed({1'b0, direction[c][11:0]});
-      move_i_high[c]     <= factor_i * $signed(direction[c][23:12]);
-      move_j_low[c]      <= factor_j * $signed({1'b0, direction[c][11:0]});
-      move_j_high[c]     <= factor_j * $signed(direction[c][23:12]);
-      move_i_negative[c] <= factor_i[23] ^ direction[c][23];
-      move_j_negative[c] <= factor_j[23] ^ direction[c][23];
+      move_i_low[c]      <= factor_i * $signed({1'b0, direction_i[c][11:0]});
+      move_i_high[c]     <= factor_i * $signed(direction_i[c][23:12]);
+      move_j_low[c]      <= factor_j * $signed({1'b0, direction_j[c][11:0]});
+      move_j_high[c]     <= factor_j * $signed(direction_j[c][23:12]);
+      move_i_negative[c] <= factor_i[23] ^ direction_i[c][23];
+      move_j_negative[c] <= factor_j[23] ^ direction_j[c][23];
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      product_i_low[c]  = move_i_low[c];
+      product_i_high[c] = move_i_high[c];
+      product_j_low[c]  = move_j_low[c];
+      product_j_high[c] = move_j_high[c];
     end
   end
 

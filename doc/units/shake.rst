@@ -121,10 +121,12 @@ ends after the last entry of the region, and before a group whose atoms
 file. That group then opens the next batch. A batch therefore holds at most
 16 atoms and 12 bonds, and at most 8 groups.
 
-Within a batch, scratch entries are given in load order. The heavy atom of
-the first group takes entry 0 and its hydrogens take the next entries, and
-every further group follows in the same way. The bonds of a batch are
-numbered in the same order.
+Within a batch, atoms and bonds are numbered in load order, the heavy atom
+of each group before its hydrogens. Heavy atoms take the scratch entries
+from 0 upwards and hydrogens take them from 15 downwards, so that heavy atom
+k of the batch lies in entry k and the hydrogen of bond b in entry 15 - b.
+Because a batch holds at most 8 heavy atoms and 12 hydrogens, heavy atoms
+always lie in entries 0 to 7 and hydrogens in entries 4 to 15.
 
 2.3 Bond parameters
 -------------------
@@ -313,10 +315,11 @@ cycles after issue.
 ====== =====================================================================
 Stage  Work
 ====== =====================================================================
-0      Issue. The bond's two scratch entries are compared with the entries
-       written by every bond in stages 1 to 9, and with those of the bond in
-       stage 10 for forwarding
-1      Scratch read of x_i and x_j, with the forwarding multiplexer
+0      Issue. The bond's heavy atom is compared with the heavy atoms and
+       its hydrogen with the hydrogens of every bond in stages 1 to 9, and
+       of the bond in stage 10 for forwarding
+1      Scratch read of x_i (entries 0 to 7) and x_j (entries 4 to 15),
+       with the forwarding multiplexer
 2      Bond vector r, rounded and saturated to 24 bits
 3      Squares of the three components
 4      rr, summed, rounded and saturated
@@ -368,12 +371,18 @@ a bounded time.
 6.2 Store retries
 -----------------
 
-The velocity correction of the store runs in a pipeline of four register
-stages that stops while a write waits for its grant. Read data that returns
-while the pipeline is stopped is dropped, and the atom is read again later. No atom is
-written before its store read has been taken, and atoms of one batch are
-written in an order that depends on grants. Reads have no effect on the
-banks, so the data written is the same in every case.
+The old position recovery of the load and the velocity correction of the
+store run in a pipeline of four register stages that stops while a write
+waits for its grant. Their products are formed on the twelve multipliers of
+stage 9 of the first lane, which carries no bond during load and store. At
+load each component of v' is split into its low 24 bits and its upper bits,
+each multiplied by DT_Q, and at store the distance moved is multiplied by
+the two 12-bit halves of INV_DT. The partial products are summed exactly
+before rounding, so the results are those of section 3. Read data that
+returns while the pipeline is stopped is dropped, and the atom is read again
+later. No atom is written before its store read has been taken, and atoms of
+one batch are written in an order that depends on grants. Reads have no
+effect on the banks, so the data written is the same in every case.
 
 
 7. Cycle counts
@@ -407,9 +416,10 @@ about 145 cycles.
 With ``LANES`` = 2 the engine issues up to two bonds per cycle, the next two
 of the issue order. The second is held when one of its atoms is an atom of
 the first, or is written by a bond in flight in either lane, and it never
-issues before the first. The scratch file then has two read ports for each
-lane in each of stages 1 and 10 and two write ports for each lane in stage
-11, and forwarding selects among the stage-11 registers of both lanes. The
+issues before the first. The scratch file then has a heavy-atom and a
+hydrogen read port for each lane in each of stages 1 and 10 and the same two
+write ports for each lane in stage 11, and forwarding selects among the
+stage-11 registers of both lanes. The
 results are the same as with one lane.
 
 

@@ -68,7 +68,7 @@ def settle_params(d_oh, d_hh, m_o, m_h):
         int(round(ra * 2**24)),
         int(round(rb * 2**24)),
         int(round(rc * 2**24)),
-        int(round(m_h / total * 2**24)),
+        int(round(m_h / total * 2**18)),
         int(round(2**12 / ra)),
         int(round(2**16 / d_hh)),
     ]
@@ -78,19 +78,20 @@ def settle_params(d_oh, d_hh, m_o, m_h):
 # Water solution
 # =============================================================================
 
-def cross(a, b, shift):
-    return [sat(rnd(a[1] * b[2] - a[2] * b[1], shift), 22),
-            sat(rnd(a[2] * b[0] - a[0] * b[2], shift), 22),
-            sat(rnd(a[0] * b[1] - a[1] * b[0], shift), 22)]
+def cross(a, b, shift, width=22):
+    return [sat(rnd(a[1] * b[2] - a[2] * b[1], shift), width),
+            sat(rnd(a[2] * b[0] - a[0] * b[2], shift), width),
+            sat(rnd(a[0] * b[1] - a[1] * b[0], shift), width)]
 
 
 def project(axis, vector):
-    return sat(rnd(sum(axis[k] * vector[k] for k in range(3)), 18), 22)
+    return sat(rnd(sum(axis[k] * vector[k] for k in range(3)), 15), 22)
 
 
 def settle_core(b0, c0, b1, c1, settle_p, trace=None):
     """Corrections of O, H1, H2 (displacement units) from 24-bit displacements"""
     ra, rb, rc, wh, inv_ra, inv_dhh = [word & 0x3FFFFF for word in settle_p]
+    wh &= 0x1FFFF
 
     # in-water vectors
     b0 = [sat(v, 20) for v in b0]
@@ -100,20 +101,20 @@ def settle_core(b0, c0, b1, c1, settle_p, trace=None):
     s = [sat(b1[k] + c1[k], 20) for k in range(3)]
 
     # frame
-    z = cross(b0, c0, 14)
-    x = cross(z, s, 16)
-    rz = root(sum(v * v for v in z), RSQRT, 40, 22)
-    rx = root(sum(v * v for v in x), RSQRT, 41, 22)
-    zn = [sat(rnd(v * rz, 20), 22) for v in z]
-    xn = [sat(rnd(v * rx, 21), 22) for v in x]
-    yn = cross(zn, xn, 20)
+    z = cross(b0, c0, 17, 18)
+    x = cross(z, s, 17, 18)
+    rz = root(sum(v * v for v in z), RSQRT, 36, 21)
+    rx = root(sum(v * v for v in x), RSQRT, 36, 21)
+    zn = [sat(rnd(v * rz, 19), 18) for v in z]
+    xn = [sat(rnd(v * rx, 19), 18) for v in x]
+    yn = cross(zn, xn, 17, 18)
 
     # projection
     xb0, yb0 = project(xn, b0), project(yn, b0)
     xc0, yc0 = project(xn, c0), project(yn, c0)
     pb1 = [project(xn, b1), project(yn, b1), project(zn, b1)]
     pc1 = [project(xn, c1), project(yn, c1), project(zn, c1)]
-    a1 = [sat(-rnd(sat(pb1[k] + pc1[k], 22) * wh, 24), 22) for k in range(3)]
+    a1 = [sat(-rnd(sat(pb1[k] + pc1[k], 22) * wh, 18), 22) for k in range(3)]
     b1d = [sat(pb1[k] + a1[k], 22) for k in range(3)]
     c1d = [sat(pc1[k] + a1[k], 22) for k in range(3)]
 
@@ -164,7 +165,7 @@ def settle_core(b0, c0, b1, c1, settle_p, trace=None):
     shifts = [(sat(xa3 - a1[0], 18), sat(ya3 - a1[1], 18)),
               (sat(xb3 - b1d[0], 18), sat(yb3 - b1d[1], 18)),
               (sat(xc3 - c1d[0], 18), sat(yc3 - c1d[1], 18))]
-    result = [[sat(rnd(xn[k] * kx + yn[k] * ky, 22), 18) for k in range(3)]
+    result = [[sat(rnd(xn[k] * kx + yn[k] * ky, 19), 18) for k in range(3)]
               for kx, ky in shifts]
 
     if trace is not None:

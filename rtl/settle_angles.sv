@@ -3,9 +3,10 @@
 // ============================================================================
 
 module settle_angles (
+  input  logic               clk,
   input  logic               run_clk,
   input  logic [7:0]         phase_clk,
-  input  logic [7:0]         phase,
+  input  logic [7:0]         phase_next,
   input  logic [21:0]        ra,
   input  logic [21:0]        rb,
   input  logic [21:0]        rc,
@@ -153,6 +154,11 @@ module settle_angles (
   logic               first_a;
   logic               negate_a;
   logic [1:0]         select_a;
+  logic [7:0]         phase_a;
+
+  always_ff @(posedge clk) begin
+    phase_a <= phase_next;
+  end
 
   always_comb begin
     a_a      = '0;
@@ -160,49 +166,50 @@ module settle_angles (
     first_a  = 1'b1;
     negate_a = 1'b0;
     select_a = 2'd1;
-    case (1'b1)
-      phase[7]: begin
+    unique case (1'b1)
+      phase_a[7]: begin
         a_a      = a1_z;
         b_a      = {1'b0, inverse_ra};
         select_a = 2'd0;
       end
-      phase[0]: begin
+      phase_a[0]: begin
         a_a = b0_x;
         b_a = 23'(b1d_y);
       end
-      phase[1]: begin
+      phase_a[1]: begin
         a_a      = b1d_x;
         b_a      = 23'(b0_y);
         first_a  = 1'b0;
         negate_a = 1'b1;
       end
-      phase[2]: begin
+      phase_a[2]: begin
         a_a     = c0_x;
         b_a     = 23'(c1d_y);
         first_a = 1'b0;
       end
-      phase[3]: begin
+      phase_a[3]: begin
         a_a      = c1d_x;
         b_a      = 23'(c0_y);
         first_a  = 1'b0;
         negate_a = 1'b1;
       end
-      phase[6]: begin
+      phase_a[6]: begin
         a_a      = upsi;
         b_a      = {1'b0, secant_phi};
         select_a = 2'd3;
       end
-      phase[4]: begin
+      phase_a[4]: begin
         a_a      = spp;
         b_a      = {1'b0, rc};
         select_a = 2'd2;
       end
-      phase[5]: begin
+      phase_a[5]: begin
         a_a      = $signed(cosine_psi);
         b_a      = {1'b0, rc};
         negate_a = 1'b1;
         select_a = 2'd2;
       end
+      default: ;
     endcase
   end
 
@@ -230,51 +237,57 @@ module settle_angles (
   logic signed [22:0] b_b;
   logic               first_b;
   logic               select_b;
+  logic [7:0]         phase_b;
+
+  always_ff @(posedge clk) begin
+    phase_b <= phase_next;
+  end
 
   always_comb begin
     a_b      = '0;
     b_b      = '0;
     first_b  = 1'b1;
     select_b = 1'b0;
-    case (1'b1)
-      phase[7]: begin
+    unique case (1'b1)
+      phase_b[7]: begin
         a_b = z_difference;
         b_b = {1'b0, inverse_dhh};
       end
-      phase[0]: begin
+      phase_b[0]: begin
         a_b = xb2[0];
         b_b = pb[3];
       end
-      phase[1]: begin
+      phase_b[1]: begin
         a_b     = yb0[3];
         b_b     = 23'(yb2[1]);
         first_b = 1'b0;
       end
-      phase[2]: begin
+      phase_b[2]: begin
         a_b     = yc0[3];
         b_b     = 23'(yc2[1]);
         first_b = 1'b0;
       end
-      phase[5]: begin
+      phase_b[5]: begin
         a_b = alpha[0];
         b_b = 23'(alpha[0]);
       end
-      phase[6]: begin
+      phase_b[6]: begin
         a_b     = beta[0];
         b_b     = 23'(beta[0]);
         first_b = 1'b0;
       end
-      phase[3]: begin
+      phase_b[3]: begin
         a_b      = $signed(root_residual);
         b_b      = 23'(alpha[1]);
         select_b = 1'b1;
       end
-      phase[4]: begin
+      phase_b[4]: begin
         a_b      = gamma[4];
         b_b      = 23'(beta[1]);
         first_b  = 1'b0;
         select_b = 1'b1;
       end
+      default: ;
     endcase
   end
 
@@ -301,6 +314,11 @@ module settle_angles (
   logic               first_c;
   logic               negate_c;
   logic [1:0]         select_c;
+  logic [7:0]         phase_c;
+
+  always_ff @(posedge clk) begin
+    phase_c <= phase_next;
+  end
 
   always_comb begin
     a_c      = '0;
@@ -308,34 +326,34 @@ module settle_angles (
     first_c  = 1'b1;
     negate_c = 1'b0;
     select_c = 2'd0;
-    case (1'b1)
-      phase[0]: begin
+    unique case (1'b1)
+      phase_c[0]: begin
         a_c = xb2[0];
         b_c = qb[3];
       end
-      phase[1]: begin
+      phase_c[1]: begin
         a_c     = xb0[4];
         b_c     = 23'(yb2[1]);
         first_c = 1'b0;
       end
-      phase[2]: begin
+      phase_c[2]: begin
         a_c     = xc0[3];
         b_c     = 23'(yc2[1]);
         first_c = 1'b0;
       end
-      phase[3]: begin
+      phase_c[3]: begin
         a_c      = gamma[4];
         b_c      = 23'(alpha[1]);
         select_c = 2'd1;
       end
-      phase[4]: begin
+      phase_c[4]: begin
         a_c      = $signed(root_residual);
         b_c      = 23'(beta[1]);
         first_c  = 1'b0;
         negate_c = 1'b1;
         select_c = 2'd1;
       end
-      phase[7]: begin
+      phase_c[7]: begin
         a_c      = cos_num;
         b_c      = 23'(inverse_radius_square);
         select_c = 2'd2;
@@ -367,42 +385,47 @@ module settle_angles (
   logic signed [22:0] b_d;
   logic               first_d;
   logic               negate_d;
+  logic [7:0]         phase_d;
+
+  always_ff @(posedge clk) begin
+    phase_d <= phase_next;
+  end
 
   always_comb begin
     a_d      = '0;
     b_d      = '0;
     first_d  = 1'b1;
     negate_d = 1'b0;
-    case (1'b1)
-      phase[2]: begin
+    unique case (1'b1)
+      phase_d[2]: begin
         a_d = sphi[0];
         b_d = 23'(sphi[0]);
       end
-      phase[6]: begin
+      phase_d[6]: begin
         a_d = alpha[0];
         b_d = 23'(alpha[0]);
       end
-      phase[7]: begin
+      phase_d[7]: begin
         a_d     = beta[0];
         b_d     = 23'(beta[0]);
         first_d = 1'b0;
       end
-      phase[0]: begin
+      phase_d[0]: begin
         a_d      = gamma[3];
         b_d      = 23'(gamma[3]);
         first_d  = 1'b0;
         negate_d = 1'b1;
       end
-      phase[1]: begin
+      phase_d[1]: begin
         a_d = $signed(inverse_radius);
         b_d = {1'b0, inverse_radius};
       end
-      phase[3]: begin
+      phase_d[3]: begin
         a_d      = ya2[5];
         b_d      = 23'(sth);
         negate_d = 1'b1;
       end
-      phase[4]: begin
+      phase_d[4]: begin
         a_d = ya2[5];
         b_d = 23'(cth);
       end
@@ -432,6 +455,11 @@ module settle_angles (
   logic               first_e;
   logic               negate_e;
   logic               select_e;
+  logic [7:0]         phase_e;
+
+  always_ff @(posedge clk) begin
+    phase_e <= phase_next;
+  end
 
   always_comb begin
     a_e      = '0;
@@ -439,31 +467,31 @@ module settle_angles (
     first_e  = 1'b1;
     negate_e = 1'b0;
     select_e = 1'b1;
-    case (1'b1)
-      phase[0]: begin
+    unique case (1'b1)
+      phase_e[0]: begin
         a_e      = $signed(cosine_phi);
         b_e      = {1'b0, ra};
         select_e = 1'b0;
       end
-      phase[1]: begin
+      phase_e[1]: begin
         a_e = spsi;
         b_e = 23'(sphi[1]);
       end
-      phase[2]: begin
+      phase_e[2]: begin
         a_e = xb2[3];
         b_e = 23'(sth);
       end
-      phase[3]: begin
+      phase_e[3]: begin
         a_e     = yb2[4];
         b_e     = 23'(cth);
         first_e = 1'b0;
       end
-      phase[4]: begin
+      phase_e[4]: begin
         a_e      = xb2[3];
         b_e      = 23'(sth);
         negate_e = 1'b1;
       end
-      phase[5]: begin
+      phase_e[5]: begin
         a_e     = yc2[4];
         b_e     = 23'(cth);
         first_e = 1'b0;
@@ -495,6 +523,11 @@ module settle_angles (
   logic               first_f;
   logic               negate_f;
   logic [1:0]         select_f;
+  logic [7:0]         phase_f;
+
+  always_ff @(posedge clk) begin
+    phase_f <= phase_next;
+  end
 
   always_comb begin
     a_f      = '0;
@@ -502,38 +535,38 @@ module settle_angles (
     first_f  = 1'b1;
     negate_f = 1'b0;
     select_f = 2'd1;
-    case (1'b1)
-      phase[0]: begin
+    unique case (1'b1)
+      phase_f[0]: begin
         a_f      = $signed(cosine_phi);
         b_f      = {1'b0, rb};
         negate_f = 1'b1;
         select_f = 2'd0;
       end
-      phase[1]: begin
+      phase_f[1]: begin
         a_f = spsi;
         b_f = 23'(spsi);
       end
-      phase[7]: begin
+      phase_f[7]: begin
         a_f      = sin_num;
         b_f      = 23'(inverse_radius_square);
         select_f = 2'd2;
       end
-      phase[2]: begin
+      phase_f[2]: begin
         a_f = xb2[3];
         b_f = 23'(cth);
       end
-      phase[3]: begin
+      phase_f[3]: begin
         a_f      = yb2[4];
         b_f      = 23'(sth);
         first_f  = 1'b0;
         negate_f = 1'b1;
       end
-      phase[4]: begin
+      phase_f[4]: begin
         a_f      = xb2[3];
         b_f      = 23'(cth);
         negate_f = 1'b1;
       end
-      phase[5]: begin
+      phase_f[5]: begin
         a_f      = yc2[4];
         b_f      = 23'(sth);
         first_f  = 1'b0;

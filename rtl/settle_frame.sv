@@ -3,19 +3,20 @@
 // ============================================================================
 
 module settle_frame (
+  input  logic               clk,
   input  logic               run_clk,
   input  logic [7:0]         phase_clk,
-  input  logic [7:0]         phase,
-  input  logic [21:0]        mass_weight,
+  input  logic [7:0]         phase_next,
+  input  logic [16:0]        mass_weight,
   input  logic [59:0]        load_b0,
   input  logic [59:0]        load_c0,
   input  logic [59:0]        load_b1,
   input  logic [59:0]        load_c1,
   input  logic [59:0]        load_s,
   input  logic [21:0]        root_result,
-  output logic signed [46:0] norm_sum,
-  output logic [65:0]        axis_x,
-  output logic [65:0]        axis_y,
+  output logic signed [37:0] norm_sum,
+  output logic [53:0]        axis_x,
+  output logic [53:0]        axis_y,
   output logic signed [21:0] a1_x,
   output logic signed [21:0] a1_y,
   output logic signed [21:0] a1_z,
@@ -64,36 +65,41 @@ module settle_frame (
   // Root results
   // ==========================================================================
 
-  logic [21:0] root_z;
-  logic [21:0] root_x;
+  logic [20:0] root_z;
+  logic [20:0] root_x;
 
   always_ff @(posedge phase_clk[1]) begin
-    root_z <= root_result;
+    root_z <= root_result[20:0];
   end
 
   always_ff @(posedge phase_clk[6]) begin
-    root_x <= root_result;
+    root_x <= root_result[20:0];
   end
 
   // ==========================================================================
   // Lanes 0..2: Z, X, Zn, Xn per component
   // ==========================================================================
 
-  logic signed [21:0] z  [0:1][0:2];
-  logic signed [21:0] x  [0:1][0:2];
-  logic signed [21:0] zn [0:2];
-  logic signed [21:0] xn [0:2];
-  logic signed [21:0] axis_lane_result [0:2];
+  logic signed [17:0] z  [0:1][0:2];
+  logic signed [17:0] x  [0:1][0:2];
+  logic signed [17:0] zn [0:2];
+  logic signed [17:0] xn [0:2];
+  logic signed [17:0] axis_lane_result [0:2];
 
   for (genvar k = 0; k < 3; k++) begin : g_axis
     localparam int I = (k + 1) % 3;
     localparam int J = (k + 2) % 3;
 
     logic signed [21:0] a;
-    logic signed [22:0] b;
+    logic signed [19:0] b;
     logic               first;
     logic               negate;
     logic [1:0]         round_select;
+    logic [7:0]         lane_phase;
+
+    always_ff @(posedge clk) begin
+      lane_phase <= phase_next;
+    end
 
     // Z at 1..2, X at 5..6, Zn at 19, Xn at 23
     always_comb begin
@@ -102,48 +108,47 @@ module settle_frame (
       first        = 1'b1;
       negate       = 1'b0;
       round_select = 2'd0;
-      case (1'b1)
-        phase[1]: begin
+      unique case (1'b1)
+        lane_phase[1]: begin
           a = 22'(b0[0][I]);
-          b = 23'(c0[0][J]);
+          b = c0[0][J];
         end
-        phase[2]: begin
+        lane_phase[2]: begin
           a      = 22'(b0[0][J]);
-          b      = 23'(c0[0][I]);
+          b      = c0[0][I];
           first  = 1'b0;
           negate = 1'b1;
         end
-        phase[5]: begin
-          a            = z[0][I];
-          b            = 23'(s[J]);
+        lane_phase[5]: begin
+          a = 22'(s[J]);
+          b = 20'(z[0][I]);
+        end
+        lane_phase[6]: begin
+          a      = 22'(s[I]);
+          b      = 20'(z[0][J]);
+          first  = 1'b0;
+          negate = 1'b1;
+        end
+        lane_phase[3]: begin
+          a            = {1'b0, root_z};
+          b            = 20'(z[1][k]);
           round_select = 2'd1;
         end
-        phase[6]: begin
-          a            = z[0][J];
-          b            = 23'(s[I]);
-          first        = 1'b0;
-          negate       = 1'b1;
+        lane_phase[7]: begin
+          a            = {1'b0, root_x};
+          b            = 20'(x[1][k]);
           round_select = 2'd1;
-        end
-        phase[3]: begin
-          a            = z[1][k];
-          b            = {1'b0, root_z};
-          round_select = 2'd2;
-        end
-        phase[7]: begin
-          a            = x[1][k];
-          b            = {1'b0, root_x};
-          round_select = 2'd3;
         end
         default: ;
       endcase
     end
 
     settle_mac #(
-      .SHIFT0 (14),
-      .SHIFT1 (16),
-      .SHIFT2 (20),
-      .SHIFT3 (21)
+      .B_BITS      (20),
+      .HALVES      (1),
+      .SHIFT0      (17),
+      .SHIFT1      (19),
+      .RESULT_BITS (18)
     ) u_mac (
       .clk          (run_clk),
       .a            (a),
@@ -178,29 +183,34 @@ module settle_frame (
   // Lane 3: squared lengths of Z and X for the root unit
   // ==========================================================================
 
-  logic signed [21:0] norm_a;
+  logic signed [17:0] norm_a;
   logic               norm_first;
+  logic [7:0]         norm_phase;
+
+  always_ff @(posedge clk) begin
+    norm_phase <= phase_next;
+  end
 
   // Z squared at 5..7, X squared at 10..12
   always_comb begin
     norm_a     = '0;
     norm_first = 1'b1;
-    case (1'b1)
-      phase[5]:    norm_a = z[0][0];
-      phase[6]: begin
+    unique case (1'b1)
+      norm_phase[5]:    norm_a = z[0][0];
+      norm_phase[6]: begin
         norm_a     = z[0][1];
         norm_first = 1'b0;
       end
-      phase[7]: begin
+      norm_phase[7]: begin
         norm_a     = z[0][2];
         norm_first = 1'b0;
       end
-      phase[2]:    norm_a = x[0][0];
-      phase[3]: begin
+      norm_phase[2]:    norm_a = x[0][0];
+      norm_phase[3]: begin
         norm_a     = x[0][1];
         norm_first = 1'b0;
       end
-      phase[4]: begin
+      norm_phase[4]: begin
         norm_a     = x[0][2];
         norm_first = 1'b0;
       end
@@ -208,10 +218,14 @@ module settle_frame (
     endcase
   end
 
-  settle_mac u_norm (
+  settle_mac #(
+    .A_BITS (18),
+    .B_BITS (18),
+    .HALVES (1)
+  ) u_norm (
     .clk          (run_clk),
     .a            (norm_a),
-    .b            (23'(norm_a)),
+    .b            (norm_a),
     .first        (norm_first),
     .negate       (1'b0),
     .round_select (2'd0),
@@ -223,7 +237,17 @@ module settle_frame (
   // Lanes 4..6: Y, and the z projections and a1 components on two of them
   // ==========================================================================
 
-  logic signed [21:0] yn [0:2];
+  function automatic logic signed [17:0] clamp18(input logic signed [21:0] value);
+    if (value > 22'sd131071) begin
+      return 18'sd131071;
+    end
+    if (value < -22'sd131072) begin
+      return -18'sd131072;
+    end
+    return 18'(value);
+  endfunction
+
+  logic signed [17:0] yn [0:2];
   logic signed [21:0] y_lane_result [0:2];
   logic signed [21:0] b1_z;
   logic signed [21:0] c1_z;
@@ -236,10 +260,15 @@ module settle_frame (
     localparam int J = (k + 2) % 3;
 
     logic signed [21:0] a;
-    logic signed [22:0] b;
+    logic signed [17:0] b;
     logic               first;
     logic               negate;
     logic [1:0]         round_select;
+    logic [7:0]         lane_phase;
+
+    always_ff @(posedge clk) begin
+      lane_phase <= phase_next;
+    end
 
     // Y at 26..27 on every lane; lane 4 adds b1.z at 22..24 and a1.z at 28,
     // lane 5 adds c1.z at 22..24 and a1.x at 33, lane 6 adds b0.x at 28..30
@@ -250,87 +279,90 @@ module settle_frame (
       first        = 1'b1;
       negate       = 1'b0;
       round_select = 2'd1;
-      case (1'b1)
-        phase[2]: begin
-          a            = zn[I];
-          b            = 23'(xn[J]);
+      unique case (1'b1)
+        lane_phase[2]: begin
+          a            = 22'(zn[I]);
+          b            = xn[J];
           round_select = 2'd0;
         end
-        phase[3]: begin
-          a            = zn[J];
-          b            = 23'(xn[I]);
+        lane_phase[3]: begin
+          a            = 22'(zn[J]);
+          b            = xn[I];
           first        = 1'b0;
           negate       = 1'b1;
           round_select = 2'd0;
         end
-        phase[6]: begin
+        lane_phase[6]: begin
           if (k == 2) begin
-            a     = xn[2];
-            b     = 23'(b0[3][2]);
+            a     = 22'(b0[3][2]);
+            b     = xn[2];
             first = 1'b0;
           end else begin
-            a = zn[0];
-            b = 23'(k == 0 ? b1[2][0] : c1[2][0]);
+            a = 22'(k == 0 ? b1[2][0] : c1[2][0]);
+            b = zn[0];
           end
         end
-        phase[7]: begin
+        lane_phase[7]: begin
           if (k == 2) begin
-            a = xn[0];
-            b = 23'(c0[3][0]);
+            a = 22'(c0[3][0]);
+            b = xn[0];
           end else begin
-            a     = zn[1];
-            b     = 23'(k == 0 ? b1[2][1] : c1[2][1]);
-            first = 1'b0;
-          end
-        end
-        phase[0]: begin
-          if (k == 2) begin
-            a     = xn[1];
-            b     = 23'(c0[3][1]);
-            first = 1'b0;
-          end else begin
-            a     = zn[2];
-            b     = 23'(k == 0 ? b1[2][2] : c1[2][2]);
+            a     = 22'(k == 0 ? b1[2][1] : c1[2][1]);
+            b     = zn[1];
             first = 1'b0;
           end
         end
-        phase[4]: begin
+        lane_phase[0]: begin
+          if (k == 2) begin
+            a     = 22'(c0[3][1]);
+            b     = xn[1];
+            first = 1'b0;
+          end else begin
+            a     = 22'(k == 0 ? b1[2][2] : c1[2][2]);
+            b     = zn[2];
+            first = 1'b0;
+          end
+        end
+        lane_phase[4]: begin
           if (k == 0) begin
             a            = sum_z;
             b            = {1'b0, mass_weight};
             negate       = 1'b1;
             round_select = 2'd2;
           end else if (k == 2) begin
-            a = xn[0];
-            b = 23'(b0[3][0]);
+            a = 22'(b0[3][0]);
+            b = xn[0];
           end
         end
-        phase[5]: begin
+        lane_phase[5]: begin
           if (k == 2) begin
-            a     = xn[1];
-            b     = 23'(b0[3][1]);
+            a     = 22'(b0[3][1]);
+            b     = xn[1];
             first = 1'b0;
           end
         end
-        phase[1]: begin
+        lane_phase[1]: begin
           if (k == 1) begin
             a            = sum_x;
             b            = {1'b0, mass_weight};
             negate       = 1'b1;
             round_select = 2'd2;
           end else if (k == 2) begin
-            a     = xn[2];
-            b     = 23'(c0[4][2]);
+            a     = 22'(c0[4][2]);
+            b     = xn[2];
             first = 1'b0;
           end
         end
+        default: ;
       endcase
     end
 
     settle_mac #(
-      .SHIFT0 (20),
-      .SHIFT1 (18),
-      .SHIFT2 (24)
+      .B_BITS (18),
+      .HALVES (1),
+      .SHIFT0 (17),
+      .SHIFT1 (15),
+      .SHIFT2 (18)
     ) u_mac (
       .clk          (run_clk),
       .a            (a),
@@ -343,7 +375,7 @@ module settle_frame (
     );
 
     always_ff @(posedge phase_clk[5]) begin
-      yn[k] <= y_lane_result[k];
+      yn[k] <= clamp18(y_lane_result[k]);
     end
   end
 
@@ -355,9 +387,14 @@ module settle_frame (
 
   for (genvar lane = 7; lane < 10; lane++) begin : g_projection
     logic signed [21:0] a;
-    logic signed [22:0] b;
+    logic signed [17:0] b;
     logic               first;
     logic               round_select_low;
+    logic [7:0]         lane_phase;
+
+    always_ff @(posedge clk) begin
+      lane_phase <= phase_next;
+    end
 
     // lane 7: b1.x at 26..28, b1.y at 30..32
     // lane 8: c1.x at 26..28, c1.y at 30..32
@@ -367,57 +404,57 @@ module settle_frame (
       b                = '0;
       first            = 1'b1;
       round_select_low = 1'b0;
-      case (1'b1)
-        phase[2]: begin
+      unique case (1'b1)
+        lane_phase[2]: begin
           if (lane == 9) begin
-            a     = yn[1];
-            b     = 23'(c0[4][1]);
+            a     = 22'(c0[4][1]);
+            b     = yn[1];
             first = 1'b0;
           end else begin
-            a = xn[0];
-            b = 23'(lane == 7 ? b1[3][0] : c1[3][0]);
+            a = 22'(lane == 7 ? b1[3][0] : c1[3][0]);
+            b = xn[0];
           end
         end
-        phase[3]: begin
+        lane_phase[3]: begin
           if (lane == 9) begin
-            a     = yn[2];
-            b     = 23'(c0[4][2]);
+            a     = 22'(c0[4][2]);
+            b     = yn[2];
             first = 1'b0;
           end else begin
-            a     = xn[1];
-            b     = 23'(lane == 7 ? b1[3][1] : c1[3][1]);
+            a     = 22'(lane == 7 ? b1[3][1] : c1[3][1]);
+            b     = xn[1];
             first = 1'b0;
           end
         end
-        phase[4]: begin
+        lane_phase[4]: begin
           if (lane == 9) begin
             a                = sum_y;
             b                = {1'b0, mass_weight};
             round_select_low = 1'b1;
           end else begin
-            a     = xn[2];
-            b     = 23'(lane == 7 ? b1[3][2] : c1[3][2]);
+            a     = 22'(lane == 7 ? b1[3][2] : c1[3][2]);
+            b     = xn[2];
             first = 1'b0;
           end
         end
-        phase[6]: begin
-          a = yn[0];
-          b = 23'(lane == 7 ? b1[3][0] : lane == 8 ? c1[3][0] : b0[3][0]);
+        lane_phase[6]: begin
+          a = 22'(lane == 7 ? b1[3][0] : lane == 8 ? c1[3][0] : b0[3][0]);
+          b = yn[0];
         end
-        phase[7]: begin
-          a     = yn[1];
-          b     = 23'(lane == 7 ? b1[3][1] : lane == 8 ? c1[3][1] : b0[3][1]);
+        lane_phase[7]: begin
+          a     = 22'(lane == 7 ? b1[3][1] : lane == 8 ? c1[3][1] : b0[3][1]);
+          b     = yn[1];
           first = 1'b0;
         end
-        phase[0]: begin
-          a     = yn[2];
-          b     = 23'(lane == 7 ? b1[3][2] : lane == 8 ? c1[3][2] : b0[3][2]);
+        lane_phase[0]: begin
+          a     = 22'(lane == 7 ? b1[3][2] : lane == 8 ? c1[3][2] : b0[3][2]);
+          b     = yn[2];
           first = 1'b0;
         end
-        phase[1]: begin
+        lane_phase[1]: begin
           if (lane == 9) begin
-            a = yn[0];
-            b = 23'(c0[4][0]);
+            a = 22'(c0[4][0]);
+            b = yn[0];
           end
         end
         default: ;
@@ -425,8 +462,10 @@ module settle_frame (
     end
 
     settle_mac #(
-      .SHIFT0 (18),
-      .SHIFT1 (24)
+      .B_BITS (18),
+      .HALVES (1),
+      .SHIFT0 (15),
+      .SHIFT1 (18)
     ) u_mac (
       .clk          (run_clk),
       .a            (a),
@@ -514,8 +553,8 @@ module settle_frame (
   end
 
   for (genvar k = 0; k < 3; k++) begin : g_axis_out
-    assign axis_x[k*22 +: 22] = xn[k];
-    assign axis_y[k*22 +: 22] = yn[k];
+    assign axis_x[k*18 +: 18] = xn[k];
+    assign axis_y[k*18 +: 18] = yn[k];
   end
 
 endmodule

@@ -151,8 +151,7 @@ module settle_load (
   logic [1:0]         slot_stage [0:3];
   logic signed [31:0] pos_stage [0:3][0:2];
   logic signed [31:0] vel_a [0:2];
-  logic signed [40:0] drift_high [0:2];
-  logic signed [40:0] drift_low [0:2];
+  logic signed [48:0] drift_product [0:2];
   logic signed [23:0] drift [0:2];
   logic signed [31:0] old [0:2];
 
@@ -179,24 +178,21 @@ module settle_load (
   end
 
   // drift = rnd(v' * DT_Q, 24), which always fits 24 bits
-  logic signed [48:0] drift_product [0:2];
   logic signed [48:0] drift_kept [0:2];
   logic               drift_carry [0:2];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      drift_product[k] = (49'(drift_high[k]) <<< 8) + 49'(drift_low[k]);
-      drift_kept[k]    = drift_product[k] >>> 23;
-      drift_carry[k]   = !(drift_product[k][48] && drift_kept[k][0] && (drift_product[k][22:0] == 23'd0));
+      drift_kept[k]  = drift_product[k] >>> 23;
+      drift_carry[k] = !(drift_product[k][48] && drift_kept[k][0] && (drift_product[k][22:0] == 23'd0));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      drift_high[k] <= vel_a[k] * $signed({1'b0, dt_q[15:8]});
-      drift_low[k]  <= vel_a[k] * $signed({1'b0, dt_q[7:0]});
-      drift[k]      <= 24'((drift_kept[k] + $signed(49'(drift_carry[k]))) >>> 1);
-      old[k]        <= clamp32(33'(pos_stage[2][k]) - 33'(drift[k]));
+      drift_product[k] <= 49'(vel_a[k] * $signed({1'b0, dt_q}));
+      drift[k]         <= 24'((drift_kept[k] + $signed(49'(drift_carry[k]))) >>> 1);
+      old[k]           <= clamp32(33'(pos_stage[2][k]) - 33'(drift[k]));
     end
   end
 

@@ -3,53 +3,71 @@
 // ============================================================================
 
 module settle_mac #(
+  parameter int A_BITS      = 22,
+  parameter int B_BITS      = 23,
+  parameter int HALVES      = 2,
   parameter int SHIFT0      = 18,
   parameter int SHIFT1      = 18,
   parameter int SHIFT2      = 18,
   parameter int SHIFT3      = 18,
   parameter int RESULT_BITS = 22
 ) (
-  input  logic                          clk,
-  input  logic signed [21:0]            a,
-  input  logic signed [22:0]            b,
-  input  logic                          first,
-  input  logic                          negate,
-  input  logic [1:0]                    round_select,
-  output logic signed [46:0]            sum,
-  output logic signed [RESULT_BITS-1:0] result
+  input  logic                            clk,
+  input  logic signed [A_BITS-1:0]        a,
+  input  logic signed [B_BITS-1:0]        b,
+  input  logic                            first,
+  input  logic                            negate,
+  input  logic [1:0]                      round_select,
+  output logic signed [A_BITS+B_BITS+1:0] sum,
+  output logic signed [RESULT_BITS-1:0]   result
 );
 
+  localparam int PRODUCT_BITS = A_BITS + B_BITS;
+  localparam int SUM_BITS     = PRODUCT_BITS + 2;
+  localparam int LOW_BITS     = B_BITS / 2;
+
   // ==========================================================================
-  // Issue: two half products
+  // Issue: the product, in two halves for the wide lanes
   // ==========================================================================
 
-  logic signed [33:0] high_product;
-  logic signed [33:0] low_product;
-  logic               first_q;
-  logic               negate_q;
-  logic [1:0]         select_q;
-  logic [1:0]         select_qq;
+  logic signed [PRODUCT_BITS-1:0] product;
+  logic                           first_q;
+  logic                           negate_q;
+  logic [1:0]                     select_q;
+  logic [1:0]                     select_qq;
+
+  if (HALVES == 2) begin : g_halves
+    logic signed [A_BITS+B_BITS-LOW_BITS-1:0] high_product;
+    logic signed [A_BITS+LOW_BITS:0]          low_product;
+
+    always_ff @(posedge clk) begin
+      high_product <= a * $signed(b[B_BITS-1:LOW_BITS]);
+      low_product  <= a * $signed({1'b0, b[LOW_BITS-1:0]});
+    end
+
+    assign product = (PRODUCT_BITS'(high_product) <<< LOW_BITS) + PRODUCT_BITS'(low_product);
+  end else begin : g_whole
+    always_ff @(posedge clk) begin
+      product <= a * b;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    high_product <= a * $signed(b[22:11]);
-    low_product  <= a * $signed({1'b0, b[10:0]});
-    first_q      <= first;
-    negate_q     <= negate;
-    select_q     <= round_select;
+    first_q  <= first;
+    negate_q <= negate;
+    select_q <= round_select;
   end
 
   // ==========================================================================
   // Accumulate
   // ==========================================================================
 
-  logic signed [46:0] product;
-  logic signed [46:0] base;
+  logic signed [SUM_BITS-1:0] base;
 
-  assign product = (47'(high_product) <<< 11) + 47'(low_product);
-  assign base    = first_q ? 47'sd0 : sum;
+  assign base = first_q ? SUM_BITS'(0) : sum;
 
   always_ff @(posedge clk) begin
-    sum       <= negate_q ? base - product : base + product;
+    sum       <= negate_q ? base - SUM_BITS'(product) : base + SUM_BITS'(product);
     select_qq <= select_q;
   end
 
@@ -57,10 +75,10 @@ module settle_mac #(
   // Round half away from zero, then saturate
   // ==========================================================================
 
-  logic signed [46:0] kept;
-  logic               sticky;
-  logic               carry;
-  logic signed [46:0] rounded;
+  logic signed [SUM_BITS-1:0] kept;
+  logic                       sticky;
+  logic                       carry;
+  logic signed [SUM_BITS-1:0] rounded;
 
   // kept holds one fraction bit; sticky covers the bits below it
   always_comb begin
@@ -85,11 +103,11 @@ module settle_mac #(
   end
 
   // a negative exact tie rounds down, every other case rounds up
-  assign carry   = !(sum[46] && kept[0] && !sticky);
-  assign rounded = (kept + $signed(47'(carry))) >>> 1;
+  assign carry   = !(sum[SUM_BITS-1] && kept[0] && !sticky);
+  assign rounded = (kept + $signed(SUM_BITS'(carry))) >>> 1;
 
-  localparam logic signed [46:0] HIGH = (47'sd1 <<< (RESULT_BITS - 1)) - 47'sd1;
-  localparam logic signed [46:0] LOW  = -(47'sd1 <<< (RESULT_BITS - 1));
+  localparam logic signed [SUM_BITS-1:0] HIGH = (SUM_BITS'(1) <<< (RESULT_BITS - 1)) - SUM_BITS'(1);
+  localparam logic signed [SUM_BITS-1:0] LOW  = -(SUM_BITS'(1) <<< (RESULT_BITS - 1));
 
   assign result = (rounded > HIGH) ? RESULT_BITS'(HIGH) :
                   (rounded < LOW)  ? RESULT_BITS'(LOW)  :

@@ -3,12 +3,13 @@
 // ============================================================================
 
 module settle_restore (
+  input  logic               clk,
   input  logic               run_clk,
   input  logic [7:0]         phase_clk,
-  input  logic [7:0]         phase,
+  input  logic [7:0]         phase_next,
   input  logic [26:0]        load_atoms,
-  input  logic [65:0]        axis_x,
-  input  logic [65:0]        axis_y,
+  input  logic [53:0]        axis_x,
+  input  logic [53:0]        axis_y,
   input  logic signed [21:0] a1_x,
   input  logic signed [21:0] a1_y,
   input  logic signed [21:0] b1d_x,
@@ -30,8 +31,8 @@ module settle_restore (
   // ==========================================================================
 
   logic [26:0]        atoms [0:12];
-  logic [65:0]        xn    [1:9];
-  logic [65:0]        yn    [1:8];
+  logic [53:0]        xn    [1:9];
+  logic [53:0]        yn    [1:8];
   logic signed [21:0] ax    [1:7];
   logic signed [21:0] ay    [1:7];
   logic signed [21:0] bx    [1:7];
@@ -143,40 +144,45 @@ module settle_restore (
   logic signed [17:0] delta_c [0:2];
 
   for (genvar k = 0; k < 3; k++) begin : g_lane
-    logic signed [21:0] a;
-    logic signed [22:0] b;
+    logic signed [17:0] a;
+    logic signed [17:0] b;
     logic               first;
+    logic [7:0]         lane_phase;
+
+    always_ff @(posedge clk) begin
+      lane_phase <= phase_next;
+    end
 
     always_comb begin
       a     = '0;
       b     = '0;
       first = 1'b1;
-      case (1'b1)
-        phase[7]: begin
-          a = xn[8][k*22 +: 22];
-          b = 23'(shift_bx);
+      unique case (1'b1)
+        lane_phase[7]: begin
+          a = xn[8][k*18 +: 18];
+          b = shift_bx;
         end
-        phase[0]: begin
-          a     = yn[8][k*22 +: 22];
-          b     = 23'(shift_by);
+        lane_phase[0]: begin
+          a     = yn[8][k*18 +: 18];
+          b     = shift_by;
           first = 1'b0;
         end
-        phase[1]: begin
-          a = xn[8][k*22 +: 22];
-          b = 23'(shift_ax);
+        lane_phase[1]: begin
+          a = xn[8][k*18 +: 18];
+          b = shift_ax;
         end
-        phase[2]: begin
-          a     = yn[8][k*22 +: 22];
-          b     = 23'(shift_ay);
+        lane_phase[2]: begin
+          a     = yn[8][k*18 +: 18];
+          b     = shift_ay;
           first = 1'b0;
         end
-        phase[3]: begin
-          a = xn[9][k*22 +: 22];
-          b = 23'(shift_cx);
+        lane_phase[3]: begin
+          a = xn[9][k*18 +: 18];
+          b = shift_cx;
         end
-        phase[4]: begin
-          a     = yn[8][k*22 +: 22];
-          b     = 23'(shift_cy);
+        lane_phase[4]: begin
+          a     = yn[8][k*18 +: 18];
+          b     = shift_cy;
           first = 1'b0;
         end
         default: ;
@@ -184,7 +190,10 @@ module settle_restore (
     end
 
     settle_mac #(
-      .SHIFT0      (22),
+      .A_BITS      (18),
+      .B_BITS      (18),
+      .HALVES      (1),
+      .SHIFT0      (19),
       .RESULT_BITS (18)
     ) u_mac (
       .clk          (run_clk),

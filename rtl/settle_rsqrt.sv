@@ -10,8 +10,7 @@ module settle_rsqrt (
 );
 
   // use codes: scale of the result and its width
-  localparam logic [2:0] USE_RZ   = 3'd0;
-  localparam logic [2:0] USE_RX   = 3'd1;
+  localparam logic [2:0] USE_AXIS = 3'd0;
   localparam logic [2:0] USE_SEC  = 3'd2;
   localparam logic [2:0] USE_COS  = 3'd3;
   localparam logic [2:0] USE_INVR = 3'd4;
@@ -183,8 +182,7 @@ module settle_rsqrt (
 
   always_comb begin
     case (use_6)
-      USE_RZ:   shift = 7'sd6  - $signed({2'b0, half_shift_6});
-      USE_RX:   shift = 7'sd5  - $signed({2'b0, half_shift_6});
+      USE_AXIS: shift = 7'sd10 - $signed({2'b0, half_shift_6});
       USE_SEC:  shift = 7'sd16 - $signed({2'b0, half_shift_6});
       USE_COS:  shift = $signed({2'b0, half_shift_6}) - 7'sd8;
       USE_INVR: shift = 7'sd6  - $signed({2'b0, half_shift_6});
@@ -192,7 +190,7 @@ module settle_rsqrt (
     endcase
   end
 
-  assign limit       = (use_6 == USE_INVR || use_6 == USE_ROOT) ? 22'h1FFFFF : 22'h3FFFFF;
+  assign limit       = (use_6 == USE_SEC || use_6 == USE_COS) ? 22'h3FFFFF : 22'h1FFFFF;
   assign want_root_6 = (use_6 == USE_COS) || (use_6 == USE_ROOT);
   assign kept        = mantissa_6 >> (shift - 7'sd1);
   assign rounded     = ({1'b0, kept} + 27'd1) >> 1;

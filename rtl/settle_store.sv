@@ -198,24 +198,22 @@ module settle_store (
   end
 
   // ==========================================================================
-  // C: half products of the velocity correction
+  // C: product of the velocity correction
   // ==========================================================================
 
   logic [127:0]       vel_c;
   logic [31:0]        tag_c;
   logic [8:0]         atom_c;
   logic signed [31:0] new_pos_c [0:2];
-  logic signed [34:0] kick_high [0:2];
-  logic signed [34:0] kick_low [0:2];
+  logic signed [46:0] kick_product [0:2];
 
   always_ff @(posedge stage_clk[2]) begin
     vel_c  <= vel_b;
     tag_c  <= tag_b;
     atom_c <= atom_b;
     for (int k = 0; k < 3; k++) begin
-      new_pos_c[k] <= new_pos_b[k];
-      kick_high[k] <= moved_b[k] * $signed({1'b0, inv_dt[23:12]});
-      kick_low[k]  <= moved_b[k] * $signed({1'b0, inv_dt[11:0]});
+      new_pos_c[k]    <= new_pos_b[k];
+      kick_product[k] <= 47'(moved_b[k] * $signed({1'b0, inv_dt}));
     end
   end
 
@@ -228,14 +226,12 @@ module settle_store (
   logic [8:0]         atom_d;
   logic signed [31:0] new_pos_d [0:2];
   logic signed [31:0] kick_d [0:2];
-  logic signed [46:0] kick_product [0:2];
   logic signed [46:0] kick_kept [0:2];
   logic               kick_carry [0:2];
   logic signed [46:0] kick_rounded [0:2];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      kick_product[k] = (47'(kick_high[k]) <<< 12) + 47'(kick_low[k]);
       kick_kept[k]    = kick_product[k] >>> 7;
       kick_carry[k]   = !(kick_product[k][46] && kick_kept[k][0] && (kick_product[k][6:0] == 7'd0));
       kick_rounded[k] = (kick_kept[k] + $signed(47'(kick_carry[k]))) >>> 1;

@@ -39,6 +39,7 @@ module settle_unit (
   logic       busy;
   logic       run;
   logic [7:0] phase_hot;
+  logic [7:0] phase_next;
   logic [4:0] waters_inside;
   logic       load_finished;
   logic       load_valid;
@@ -69,16 +70,28 @@ module settle_unit (
     end
   end
 
+  // the lanes keep their own copies of the phase, so that each operand
+  // select starts from a register with a small load
+  always_comb begin
+    if (!rst_n || start) begin
+      phase_next = 8'd1;
+    end else if (run) begin
+      phase_next = {phase_hot[6:0], phase_hot[7]};
+    end else begin
+      phase_next = phase_hot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_hot <= phase_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      phase_hot     <= 8'd1;
       waters_inside <= '0;
       entry_valid   <= 1'b0;
       water_valid   <= '0;
     end else begin
-      if (run) begin
-        phase_hot <= {phase_hot[6:0], phase_hot[7]};
-      end
       if (run && phase_hot[0]) begin
         entry_valid <= load_valid;
         water_valid <= {water_valid[11:1], entry_valid};
@@ -193,7 +206,7 @@ module settle_unit (
   // Root unit, shared by the frame and the angles
   // ==========================================================================
 
-  logic signed [46:0] norm_sum;
+  logic signed [37:0] norm_sum;
   logic signed [46:0] radius_sum;
   logic signed [46:0] residual_sum;
   logic signed [21:0] sphi_square;
@@ -217,12 +230,12 @@ module settle_unit (
   always_comb begin
     case (1'b1)
       phase_hot[1]: begin
-        root_value = positive(norm_sum);
+        root_value = positive(47'(norm_sum));
         root_use   = 3'd0;
       end
       phase_hot[6]: begin
-        root_value = positive(norm_sum);
-        root_use   = 3'd1;
+        root_value = positive(47'(norm_sum));
+        root_use   = 3'd0;
       end
       phase_hot[5]: begin
         root_value = cosine_square(sphi_square);
@@ -262,8 +275,8 @@ module settle_unit (
   // Datapath
   // ==========================================================================
 
-  logic [65:0]        axis_x;
-  logic [65:0]        axis_y;
+  logic [53:0]        axis_x;
+  logic [53:0]        axis_y;
   logic signed [21:0] a1_x;
   logic signed [21:0] a1_y;
   logic signed [21:0] a1_z;
@@ -288,10 +301,11 @@ module settle_unit (
   logic [161:0]       out_delta;
 
   settle_frame u_frame (
+    .clk          (clk),
     .run_clk      (run_clk),
     .phase_clk    (phase_clk),
-    .phase        (phase_hot),
-    .mass_weight  (settle_param[96 +: 22]),
+    .phase_next   (phase_next),
+    .mass_weight  (settle_param[96 +: 17]),
     .load_b0      (load_b0),
     .load_c0      (load_c0),
     .load_b1      (load_b1),
@@ -318,9 +332,10 @@ module settle_unit (
   );
 
   settle_angles u_angles (
+    .clk          (clk),
     .run_clk      (run_clk),
     .phase_clk    (phase_clk),
-    .phase        (phase_hot),
+    .phase_next   (phase_next),
     .ra           (settle_param[0 +: 22]),
     .rb           (settle_param[32 +: 22]),
     .rc           (settle_param[64 +: 22]),
@@ -352,9 +367,10 @@ module settle_unit (
   );
 
   settle_restore u_restore (
+    .clk        (clk),
     .run_clk    (run_clk),
     .phase_clk  (phase_clk),
-    .phase      (phase_hot),
+    .phase_next (phase_next),
     .load_atoms (load_atoms),
     .axis_x     (axis_x),
     .axis_y     (axis_y),

@@ -47,9 +47,10 @@ The intermediate formats are listed in the following table.
 Format         Width   Scale            Holds
 =============  ======  ===============  ===================================================
 W              20      2^-20 nm         Vectors inside the water (b0, c0, b1, c1, s)
-N2             22      2^-26 nm^2       Normal of the old plane (Z)
-N3             22      2^-30 nm^3       In-plane axis before normalization (X)
-U              22      2^-20            Axis components, sines, cosines, 1/cos phi
+N2             18      2^-23 nm^2       Normal of the old plane (Z)
+N3             18      2^-26 nm^3       In-plane axis before normalization (X)
+V              18      2^-17            Components of the frame axes (Xn, Yn, Zn)
+U              22      2^-20            Sines, cosines, 1/cos phi
 F              22      2^-22 nm         Coordinates in the water frame
 A              22      2^-26 nm^2       alpha, beta, gamma and the root S
 C              22      2^-31 nm^4       Numerators of cos theta and sin theta
@@ -58,9 +59,9 @@ D              18      2^-20 nm         Corrections in the laboratory frame
 =============  ======  ===============  ===================================================
 
 The root unit returns four further quantities. RZ is 1/abs(Z) with scale
-2^-14 nm^-2, RX is 1/abs(X) with scale 2^-11 nm^-3, E is 1/r with scale
-2^-14 nm^-2 and E2 is 1/r^2 with scale 2^-8 nm^-4. RZ, RX and E2 are 22 bits
-wide and E is 21 bits wide. All four are non-negative.
+2^-13 nm^-2, RX is 1/abs(X) with scale 2^-10 nm^-3, E is 1/r with scale
+2^-14 nm^-2 and E2 is 1/r^2 with scale 2^-8 nm^-4. E2 is 22 bits wide, and RZ,
+RX and E are 21 bits wide. All four are non-negative.
 
 3 Parameter registers
 ---------------------
@@ -69,7 +70,9 @@ The host computes six parameters from the bond lengths d_OH and d_HH in nm
 and the masses m_O and m_H in amu, with rc = d_HH / 2, h = sqrt(d_OH^2 - rc^2),
 ra = 2 m_H h / (m_O + 2 m_H) and rb = h - ra. Each parameter occupies bits
 [21:0] of its 32-bit register SETTLE_Pn, and the unit ignores bits [31:22].
-The registers arrive on settle_param[191:0] with SETTLE_Pn at [n*32 +: 32].
+WH is the exception: it occupies bits [16:0] of SETTLE_P3, and the unit
+ignores bits [31:17]. The registers arrive on settle_param[191:0] with
+SETTLE_Pn at [n*32 +: 32].
 
 The parameters and their scales are listed in the following table, with the
 values for TIP3P (d_OH 0.09572 nm, d_HH 0.15139 nm, m_O 15.9994, m_H 1.008).
@@ -80,22 +83,23 @@ Register    Name     Host value                          Scale           TIP3P
 SETTLE_P0   RA       round(ra * 2^24)                    2^-24 nm        109996
 SETTLE_P1   RB       round(rb * 2^24)                    2^-24 nm        872952
 SETTLE_P2   RC       round(rc * 2^24)                    2^-24 nm        1269951
-SETTLE_P3   WH       round(m_H / (m_O + 2 m_H) * 2^24)   2^-24           938721
+SETTLE_P3   WH       round(m_H / (m_O + 2 m_H) * 2^18)   2^-18           14668
 SETTLE_P4   INV_RA   round(2^12 / ra)                    2^-12 nm^-1     624745
 SETTLE_P5   INV_DHH  round(2^16 / d_HH)                  2^-16 nm^-1     432895
 ==========  =======  ==================================  ==============  ==========
 
 Every field must lie below 2^22, which holds for any water with ra above
-0.001 nm, rc below 0.25 nm and d_HH above 0.016 nm. The function
+0.001 nm, rc below 0.25 nm and d_HH above 0.016 nm. WH lies below 2^17 for
+any masses, because m_H / (m_O + 2 m_H) is below one half. The function
 settle_params of model/settle.py computes the six words.
 
 4 Solution of one water
 -----------------------
 
-Indices k run over x, y and z. cross(a, b, n) is the vector with components
-sat(rnd(a[i] b[j] - a[j] b[i], n), 22) for (k, i, j) in (x, y, z), (y, z, x)
-and (z, x, y). project(e, v) is sat(rnd(e[x] v[x] + e[y] v[y] + e[z] v[z], 18),
-22). Every sum of products is formed exactly before it is rounded. Where a
+Indices k run over x, y and z. cross(a, b, n, w) is the vector with
+components sat(rnd(a[i] b[j] - a[j] b[i], n), w) for (k, i, j) in (x, y, z),
+(y, z, x) and (z, x, y), and cross(a, b, n) is cross(a, b, n, 22).
+project(e, v) is sat(rnd(e[x] v[x] + e[y] v[y] + e[z] v[z], 15), 22). Every sum of products is formed exactly before it is rounded. Where a
 product is negated, the rounding applies to the negated value, which gives
 the same result as negating the rounded value. root is the function of
 section 5.
@@ -120,13 +124,13 @@ oxygen, narrowed to W::
 Z is the normal of the old water. X lies in the old plane at right angles to
 the centre-of-mass position of the new oxygen, and Y completes the frame::
 
-    Z  = cross(b0, c0, 14)
-    X  = cross(Z, s, 16)
-    RZ = root(Z[x]^2 + Z[y]^2 + Z[z]^2, RSQRT, 40, 22)
-    RX = root(X[x]^2 + X[y]^2 + X[z]^2, RSQRT, 41, 22)
-    Zn[k] = sat(rnd(Z[k] * RZ, 20), 22)
-    Xn[k] = sat(rnd(X[k] * RX, 21), 22)
-    Yn = cross(Zn, Xn, 20)
+    Z  = cross(b0, c0, 17, 18)
+    X  = cross(Z, s, 17, 18)
+    RZ = root(Z[x]^2 + Z[y]^2 + Z[z]^2, RSQRT, 36, 21)
+    RX = root(X[x]^2 + X[y]^2 + X[z]^2, RSQRT, 36, 21)
+    Zn[k] = sat(rnd(Z[k] * RZ, 19), 18)
+    Xn[k] = sat(rnd(X[k] * RX, 19), 18)
+    Yn = cross(Zn, Xn, 17, 18)
 
 4.3 Coordinates in the frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +142,7 @@ taken to the centre of mass with the weight WH::
     xc0 = project(Xn, c0)        yc0 = project(Yn, c0)
     pb1 = (project(Xn, b1), project(Yn, b1), project(Zn, b1))
     pc1 = (project(Xn, c1), project(Yn, c1), project(Zn, c1))
-    a1[k]  = sat(-rnd(sat(pb1[k] + pc1[k], 22) * WH, 24), 22)
+    a1[k]  = sat(-rnd(sat(pb1[k] + pc1[k], 22) * WH, 18), 22)
     b1d[k] = sat(pb1[k] + a1[k], 22)
     c1d[k] = sat(pc1[k] + a1[k], 22)
 
@@ -209,7 +213,7 @@ plane and are taken back with Xn and Yn alone::
     kO  = (sat(xa3 - a1[x], 18),  sat(ya3 - a1[y], 18))
     kH1 = (sat(xb3 - b1d[x], 18), sat(yb3 - b1d[y], 18))
     kH2 = (sat(xc3 - c1d[x], 18), sat(yc3 - c1d[y], 18))
-    D_atom[k] = sat(rnd(Xn[k] * k_atom[0] + Yn[k] * k_atom[1], 22), 18)
+    D_atom[k] = sat(rnd(Xn[k] * k_atom[0] + Yn[k] * k_atom[1], 19), 18)
 
 4.8 Write-back
 ~~~~~~~~~~~~~~
@@ -270,26 +274,27 @@ definition by model/gen_rsqrt_table.py, which the model also uses.
 5.3 Uses and accuracy
 ~~~~~~~~~~~~~~~~~~~~~
 
-The unit serves seven uses for each water, listed in the following table.
+The unit takes seven inputs for each water under the five uses listed in
+the following table. The code is the value of the unit's use input.
 
-======  =====  =====  =====  ============================  =====================
-Use     Mode   Scale  Width  Input                         Result
-======  =====  =====  =====  ============================  =====================
-RZ      RSQRT  40     22     abs(Z)^2, scale 2^-52 nm^4    1/abs(Z), 2^-14 nm^-2
-RX      RSQRT  41     22     abs(X)^2, scale 2^-60 nm^6    1/abs(X), 2^-11 nm^-3
-SEC     RSQRT  30     22     tphi, scale 2^-20             1/cos phi, 2^-20
-COS     SQRT   10     22     tphi or tpsi, scale 2^-20     cos phi, cos psi, 2^-20
-INVR    RSQRT  40     21     r2, scale 2^-52 nm^4          E = 1/r, 2^-14 nm^-2
-ROOT    SQRT   0      21     d2, scale 2^-52 nm^4          S, 2^-26 nm^2
-======  =====  =====  =====  ============================  =====================
+======  ====  =====  =====  =====  ============================  =====================
+Use     Code  Mode   Scale  Width  Input                         Result
+======  ====  =====  =====  =====  ============================  =====================
+AXIS    0     RSQRT  36     21     abs(Z)^2, scale 2^-46 nm^4    1/abs(Z), 2^-13 nm^-2
+                                   abs(X)^2, scale 2^-52 nm^6    1/abs(X), 2^-10 nm^-3
+SEC     2     RSQRT  30     22     tphi, scale 2^-20             1/cos phi, 2^-20
+COS     3     SQRT   10     22     tphi or tpsi, scale 2^-20     cos phi, cos psi, 2^-20
+INVR    4     RSQRT  40     21     r2, scale 2^-52 nm^4          E = 1/r, 2^-14 nm^-2
+ROOT    5     SQRT   0      21     d2, scale 2^-52 nm^4          S, 2^-26 nm^2
+======  ====  =====  =====  =====  ============================  =====================
 
 The relative error of the seed is at most about 2^-10, and one Newton step
 squares it. Over all 2^23 mantissas, checked exhaustively with the model, P
 of RSQRT lies within -8.61e-7 and +7.73e-7 of the exact reciprocal square
 root, and P of SQRT within -8.69e-7 and +8.14e-7 of the exact square root.
 Both bounds are below 2^-20. The final rounding to the use's scale adds at
-most half an LSB of the result. For a water the results are near 2^20 to 2^22,
-so the total relative error stays below about 1.5 * 2^-20.
+most half an LSB of the result. For a water the results lie between about
+2^19.5 and 2^22, so the total relative error stays below about 1.6 * 2^-20.
 
 5.4 Corners
 ~~~~~~~~~~~
@@ -303,7 +308,7 @@ Input                        Result
 x = 0                        RSQRT saturates to 2^width - 1, SQRT gives 0
 x = 1, smallest non-zero     h = 21 and M = 2^22. RSQRT saturates for every use.
                              SQRT gives 1024 for COS and 1 for ROOT
-x = 2^44 - 1, largest        h = 0, entry 511. RZ gives 262144, RX 524288, SEC 256
+x = 2^44 - 1, largest        h = 0, entry 511. AXIS gives 16384, SEC 256
 x = 4^j                      M = 2^22, entry 0, the interval with the largest seed
                              error. P of RSQRT is 33554408 against 2^25 (-7.2e-7),
                              so tphi = 2^20 (cos phi = 1) gives cos phi 1048575 and
@@ -404,6 +409,37 @@ constraints.
 7 Accuracy
 ----------
 
+7.1 Widths
+~~~~~~~~~~
+
+The frame axes are held as 18-bit V values. An axis scales every coordinate
+taken with it, so its rounding reaches the bond lengths directly. Half an LSB
+of V is 2^-18, about 3.8e-6, which changes a projection of a 0.1 nm vector by
+at most about 0.4 displacement LSB. The same error returns once when the
+corrections are taken back to the laboratory frame. A small error in the
+direction of an axis does not change the bond lengths, because the
+coordinates and the corrections are taken with the same axes, and only the
+length of the axes and the right angles between them count. With axes of 16
+bits the run below gives a worst bond error of 5.8 LSB, so 18 bits is the
+narrowest width that keeps the error close to that of the rounding to
+displacement LSBs.
+
+Z and X serve only as directions and are held to 18 bits. A rigid water gives
+abs(Z) and abs(X) near 2^16 in their formats, so their rounding turns the axes
+by about 1e-5 rad at most and leaves Xn off a right angle with Zn by as much.
+This changes the worst bond error of the run below by less than 0.25 LSB. RZ
+and RX are taken from the rounded Z and X themselves, so the rounding does not
+change the length of the axes. Z, X and their squared lengths are therefore formed from 18-bit
+operands, apart from the 20-bit vectors of the water.
+
+WH is held to 17 bits with scale 2^-18, which moves the centre of mass by at
+most about 0.25 LSB. The angles, alpha, beta, gamma, the roots and the
+coordinates in the frame keep 22 bits, because they enter the turned
+positions with the full length of a bond.
+
+7.2 Results
+~~~~~~~~~~~
+
 The model was run on 3,000 thermal waters of each of two water models, with
 dt = 2 fs (DT_Q = 33554, INV_DT = 128000). Each water started rigid at a
 random orientation, with a random centre-of-mass velocity and angular velocity
@@ -415,46 +451,66 @@ results are listed in the following table, in displacement LSBs
 Water model   Worst bond error       Bond error below 1    Largest distance from   Worst centre
                                      LSB                   double precision        of mass shift
 ============  =====================  ====================  ======================  =============
-TIP3P         2.25                   77 %                  1.34                    0.69
-SPC           2.52                   75 %                  1.46                    0.73
+TIP3P         2.49                   70 %                  1.79                    0.94
+SPC           3.00                   67 %                  1.64                    0.90
 ============  =====================  ====================  ======================  =============
 
 The bond error is the largest of the three distance errors of a water.
 Rounding the inputs and the corrections to displacement LSBs alone already
-gives a worst bond error of about 2.1 LSB, so the fixed-point arithmetic adds
-little to it. The distance is measured to a double-precision solution of the
-same construction on the same old and new positions. The script
-tests/unit/settle/check_accuracy.py repeats the run and fails above 3 LSB.
+gives a worst bond error of about 2.1 LSB. The distance is measured to a
+double-precision solution of the same construction on the same old and new
+positions. The script tests/unit/settle/check_accuracy.py repeats the run and
+fails above 3.5 LSB. Every figure stays well below a relative error of 1e-4
+on a 0.1 nm bond, which is about 10 LSB.
 
 8 Implementation
 ----------------
 
 The datapath is one modulo-scheduled pipeline with an initiation interval of
 eight cycles. A one-hot phase counter selects, in each of the eight cycles,
-the operands of 19 multiply-accumulate lanes (22 by 23 bits, two half
-products, accumulation, then rounding and saturation) and of the shared root
-unit. Ten lanes build the frame and the projections, six compute the angles
-and the turned positions, and three take the corrections back to the
-laboratory frame. The root unit takes seven inputs in every eight cycles and
-has a latency of nine cycles. Every intermediate value is written at a fixed
-phase into a register behind a phase clock gate and copied forward at the
-same phase while it is still needed. The first read and the old-position
-recovery use three 32 by 16 bit products, and the write-back three 22 by 24
-bit products, in pipelines of their own.
+the operands of 19 multiply-accumulate lanes and of the shared root unit.
+Every lane keeps its own registered copy of the phase, so that its operand
+select starts from a register with a small load, and the select is a flat
+one-hot multiplexer. Ten lanes build the frame and the projections, six
+compute the angles and the turned positions, and three take the corrections
+back to the laboratory frame. Each lane multiplies, accumulates, then rounds
+and saturates.
+
+The lanes have four widths, listed in the following table. The six angle
+lanes form their product in two halves, because a whole 22 by 23 bit product
+behind the operand select would leave no margin of the clock for placement.
+
+==========================================  =====  ===========  ==============================
+Lanes                                       Count  Operands     Product
+==========================================  =====  ===========  ==============================
+Z, X, Zn, Xn                                3      22 by 20     One product
+Squared lengths of Z and X                  1      18 by 18     One product
+Angles, alpha, beta, gamma, turned values   6      22 by 23     Two half products, then summed
+Y, projections, a1                          6      22 by 18     One product
+Return to the laboratory frame              3      18 by 18     One product
+==========================================  =====  ===========  ==============================
+
+The root unit takes seven inputs in every eight cycles and has a latency of
+nine cycles. Every intermediate value is written at a fixed phase into a
+register behind a phase clock gate and copied forward at the same phase while
+it is still needed. The first read and the old-position recovery use three
+32 by 17 bit products, and the write-back three 22 by 25 bit products, each
+formed in one cycle from registered operands, in pipelines of their own.
 
 Synthesis of the unit alone at the slow corner, as an estimate without
-placement, gives about 70,700 cells, 12,700 of them registers, and meets the
-1.176 ns clock by about 4 ps on the synthesis estimate of wires. The 19 lanes
-account for about 38,000 cells, the first read and the write-back for about
-17,000, and the copies of intermediate values for most of the remaining
-registers.
+placement, gives about 62,600 cells, 11,800 of them registers, and meets the
+1.176 ns clock. With every register kept and a 1.076 ns clock it comes within
+1 ps of timing, so about 100 ps of the period are left for placement. The six
+angle lanes account for about 11,900 cells, the other thirteen lanes for about
+16,500, the first read and the write-back for about 16,000, and the copies of
+intermediate values for most of the remaining registers.
 
 9 Verification
 --------------
 
 The unit testbenches in tests/unit/settle compare the RTL with the model.
 make_cases.py writes 150 thermal waters, 10 waters with coincident, distant,
-collinear and near-limit positions and random non-water entries, and 18,606
+collinear and near-limit positions and random non-water entries, and 15,505
 root-unit vectors covering the corners of section 5.4, every table edge and
 random inputs for every use. settle_rsqrt_tb checks the root unit alone, and
 settle_tb runs the whole unit with grants high and with grants held low for

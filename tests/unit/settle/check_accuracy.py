@@ -21,7 +21,7 @@ MODELS = {"tip3p": (0.09572, 0.15139), "spc": (0.1, 0.16330)}
 M_O, M_H = 15.9994, 1.008
 DT = 0.002
 WATERS = 3000
-LIMIT_LSB = 3.0
+LIMIT_LSB = 3.5
 
 # =============================================================================
 # Double-precision SETTLE, same construction as the fixed-point model

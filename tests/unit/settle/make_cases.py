@@ -142,8 +142,8 @@ def water_cases(path, seed, waters, corners):
 
 def root_cases(path, seed):
     rng = random.Random(seed)
-    uses = [(settle.RSQRT, 40, 22), (settle.RSQRT, 41, 22), (settle.RSQRT, 30, 22),
-            (settle.SQRT, 10, 22), (settle.RSQRT, 40, 21), (settle.SQRT, 0, 21)]
+    uses = {0: (settle.RSQRT, 36, 21), 2: (settle.RSQRT, 30, 22), 3: (settle.SQRT, 10, 22),
+            4: (settle.RSQRT, 40, 21), 5: (settle.SQRT, 0, 21)}
     values = [0, 1, 2, 3, 4, 5, 2**44 - 1, 2**43, 2**43 - 1, 2**20, 2**20 - 1, 2**20 + 1]
     values += [4**k for k in range(22)] + [4**k - 1 for k in range(1, 22)] + [2 * 4**k for k in range(22)]
     for index in range(512):
@@ -156,7 +156,7 @@ def root_cases(path, seed):
     values += [rng.randrange(2**rng.randrange(1, 45)) for _ in range(2000)]
     rows = []
     for value in values:
-        for code, (mode, scale, width) in enumerate(uses):
+        for code, (mode, scale, width) in uses.items():
             if value >= 2**44:
                 continue
             rows.append("%011x%x%06x\n" % (value, code, settle.root(value, mode, scale, width)))

@@ -1,0 +1,89 @@
+# ============================================================================
+# checks.mk  Simulator runs of the reset and scan checks
+# ============================================================================
+
+SIM          ?= poppy
+PNR          ?= laypnr
+OUT          ?= build/icu
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECKS       ?= $(OUT)/checks
+
+export PLATFORM_DIR
+
+.PHONY: xcheck xcheck_bad scan_sim scan_sim_bad
+
+# ============================================================================
+# Four-state reset check
+# ============================================================================
+
+# RTL and macro models as the design description lists them
+XCHECK_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/icu.json) \
+               tb/xcheck_tb.sv
+XCHECK_RUN   = $(SIM) sim --seed 1 --timescale 1ns/1ps
+
+$(CHECKS)/xcheck.f: designs/icu.json
+	mkdir -p $(CHECKS)
+	printf '%s\n' $(XCHECK_FILES) > $@
+
+xcheck: $(CHECKS)/xcheck.f
+	$(XCHECK_RUN) -f $< --top xcheck_tb > $(CHECKS)/xcheck.log 2>&1; \
+	    status=$$?; grep -m 10 'xcheck_tb: ' $(CHECKS)/xcheck.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^xcheck_tb: PASS' $(CHECKS)/xcheck.log; then \
+	        echo "xcheck: FAIL  see $(CHECKS)/xcheck.log"; exit 1; fi; \
+	    echo "xcheck: PASS"
+
+# The check must find the register block's outputs unknown when the
+# fabric reset never reaches it
+xcheck_bad: $(CHECKS)/xcheck.f
+	$(XCHECK_RUN) -f $< tests/cases/xcheck_fab_reset_stuck.sv \
+	    --top xcheck_tb --top xcheck_fab_reset_stuck > $(CHECKS)/xcheck_bad.log 2>&1; \
+	    status=$$?; grep -m 3 'unknown:' $(CHECKS)/xcheck_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "xcheck_bad: FAIL  the check passed a register block left out of reset"; exit 1; fi; \
+	    if ! grep -q 'unknown:.* irq' $(CHECKS)/xcheck_bad.log; then \
+	        echo "xcheck_bad: FAIL  the run did not report irq unknown, see $(CHECKS)/xcheck_bad.log"; exit 1; fi; \
+	    echo "xcheck_bad: PASS  the check refused the bad input"
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+# The stitched netlist, or one written from the placed database, and the
+# chain list that stitching wrote beside it
+SCAN_DB      ?= $(OUT)/placed.odb
+SCAN_NETLIST ?= $(CHECKS)/scan_netlist.v
+SCAN_CHAINS  ?= $(dir $(SCAN_DB))scan_chains.txt
+CELL_MODELS  ?= $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := sim/models/fakeram_256x128.sv sim/models/fakeram_256x64.sv sim/models/fakeram7_64x28.sv
+SCAN_RUN      = $(SIM) sim --seed 1 -nospecify --threads 4 -f files.f --top scan_sim_tb
+
+# The chain whose scan input is tied low in the bad input, and the flop
+SCAN_CUT_CHAIN := 7
+SCAN_CUT_FLOP  := 1000
+
+$(CHECKS)/scan_netlist.v: $(SCAN_DB) scripts/write_netlist.tcl
+	mkdir -p $(CHECKS)
+	LAYOUT_DB=$(SCAN_DB) NETLIST_FILE=$@ $(PNR) -exit scripts/write_netlist.tcl > $(CHECKS)/scan_netlist.log 2>&1 \
+	    || (tail -25 $(CHECKS)/scan_netlist.log; exit 1)
+
+# prepare, simulate and check one netlist in one folder
+define scan_shift
+	python3 scripts/scan_sim.py prepare --netlist $(1) --chains $(SCAN_CHAINS) --cell-models $(CELL_MODELS) \
+	    --project-models $(MACRO_MODELS) --work $(2)
+	cd $(2) && $(SCAN_RUN) > sim.log 2>&1 || (tail -25 sim.log; echo "scan_sim: FAIL  the simulation did not run"; exit 1)
+endef
+
+scan_sim: $(SCAN_NETLIST)
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS)/scan)
+	python3 scripts/scan_sim.py check --chains $(SCAN_CHAINS) --work $(CHECKS)/scan
+
+scan_sim_bad: $(SCAN_NETLIST)
+	mkdir -p $(CHECKS)/scan_cut
+	python3 scripts/scan_sim.py cut --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --chain $(SCAN_CUT_CHAIN) --flop $(SCAN_CUT_FLOP) --out $(CHECKS)/scan_cut/netlist.v
+	$(call scan_shift,$(CHECKS)/scan_cut/netlist.v,$(CHECKS)/scan_cut)
+	python3 scripts/scan_sim.py check --chains $(SCAN_CHAINS) --work $(CHECKS)/scan_cut > $(CHECKS)/scan_cut/check.log; \
+	    status=$$?; grep FAIL $(CHECKS)/scan_cut/check.log; \
+	    if [ $$status -eq 0 ]; then echo "scan_sim_bad: FAIL  the check passed a cut chain"; exit 1; fi; \
+	    if ! grep -Eq '^FAIL  chain +$(SCAN_CUT_CHAIN) ' $(CHECKS)/scan_cut/check.log; then \
+	        echo "scan_sim_bad: FAIL  chain $(SCAN_CUT_CHAIN) was not reported"; exit 1; fi; \
+	    echo "scan_sim_bad: PASS  the check refused the cut chain"

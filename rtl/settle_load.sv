@@ -45,8 +45,11 @@ module settle_load (
   logic        queue_pop;
   logic        topo_arrive;
   logic        topo_water;
+  logic        fetching;
 
-  assign t_req       = (fetch_index != water_count) && (2'(topo_in_flight + queue_count) < 2'd2);
+  // the working water count is only defined from start on, so the request
+  // waits for the unit's own step
+  assign t_req       = fetching && (fetch_index != water_count) && (2'(topo_in_flight + queue_count) < 2'd2);
   assign t_addr      = water_base + fetch_index[7:0];
   assign topo_arrive = topo_pending[2] && t_valid;
   assign topo_water  = t_data[63:62] == icu_pkg::KIND_WATER;
@@ -63,6 +66,16 @@ module settle_load (
       if (t_req && t_gnt) begin
         fetch_index <= fetch_index + 9'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetching <= 1'b0;
+    end else if (start) begin
+      fetching <= 1'b1;
+    end else if (finished) begin
+      fetching <= 1'b0;
     end
   end
 
@@ -163,11 +176,21 @@ module settle_load (
     end
   end
 
+  // the slot picks the build gate, so it is reset like the valid bits
   always_ff @(posedge clk) begin
-    slot_stage[0] <= return_slot;
-    for (int i = 1; i < 4; i++) begin
-      slot_stage[i] <= slot_stage[i-1];
+    if (!rst_n || start) begin
+      for (int i = 0; i < 4; i++) begin
+        slot_stage[i] <= '0;
+      end
+    end else begin
+      slot_stage[0] <= return_slot;
+      for (int i = 1; i < 4; i++) begin
+        slot_stage[i] <= slot_stage[i-1];
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
       pos_stage[0][k] <= return_pos[k*32 +: 32];
       vel_a[k]        <= return_vel[k*32 +: 32];

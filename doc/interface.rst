@@ -178,7 +178,7 @@ next START on.
 ========= ================== ====== ========== ===========================================
 Offset    Name               Access Core copy  Content
 ========= ================== ====== ========== ===========================================
-0x000     CONTROL            W                 START
+0x000     CONTROL            W                 START and RELOADED
 0x004     STATUS             R                 Step and command state
 0x008     IRQ_STATUS         W1C               Interrupt causes
 0x00C     IRQ_ENABLE         RW                Interrupt enables
@@ -211,13 +211,20 @@ WIN_DATA2 at 0x058.
 2.2 Control and status
 ----------------------
 
-CONTROL has a single field, described below.
+CONTROL has the two fields described below.
 
 ====== ======== ===== ====================================================================
 Bits   Field    Reset Description
 ====== ======== ===== ====================================================================
 [0]    START    0     A write of 1 starts a step. A write of 0 does nothing
+[1]    RELOADED 0     A write of 1 clears STATUS.STALE and tells the block that the
+                      positions and velocities have been loaded again. A write of 0
+                      does nothing
 ====== ======== ===== ====================================================================
+
+A write with both bits set is checked as a write of START. While STALE is
+set it is refused with ERROR and STALE stays set, so the reload must be
+acknowledged by a write of its own before the next START.
 
 STATUS holds the state of the step, the window and the core.
 
@@ -231,13 +238,19 @@ Bits   Field        Reset Description
 [4]    WIN_BUSY     0     A window command is outstanding
 [5]    CORE_RESET         The core is in reset, as seen in the fabric domain
 [6]    SYNC         1     The command path is down or being brought up after a reset
+[7]    STALE              The positions and velocities hold a step that a core reset
+                          ended part way, and START is refused
 ====== ============ ===== =================================================================
 
 BUSY, CORE_RESET and SYNC follow the resets as section 6 describes. BUSY
-reads 1 while SYNC is set and the core is out of reset.
+reads 1 while SYNC is set and the core is out of reset. STALE is set in the
+same cycle as ABORTED and is cleared only by a write of 1 to
+CONTROL.RELOADED or by the power-on reset of section 6.3. It reads 0 after
+power-up and keeps its value through a fabric reset alone.
 
 IRQ_STATUS and IRQ_ENABLE share the layout below. ``irq`` is high one
-``fab_clk`` cycle after any bit is set in both registers.
+``fab_clk`` cycle after any bit is set in both registers. STALE has no cause
+of its own, because IRQ_STATUS.ABORTED is set in the cycle that sets it.
 
 ====== ============ ===== =================================================================
 Bits   Field        Reset Description
@@ -421,7 +434,31 @@ The pass-through choice and the chain registers' own logic take the core
 reset from the same synchronized signal, so a chain word is either passed or
 combined as a whole.
 
-4.3 Errors
+4.3 Restart after a core reset
+------------------------------
+
+Phases 1 and 2 write positions and velocities in place. A core reset that
+ends a step therefore leaves some atoms advanced and others not, and
+realigning the force stream cannot restore them. The register block marks
+this by setting STATUS.STALE together with STATUS.ABORTED. A step counts as
+ended by a core reset when the core reset reaches the fabric domain while
+BUSY is set by a step in progress, and also when it arrives after a fabric
+reset but before the core has reported its run state, since the core may
+then still be running a step.
+
+While STALE is set, a write of START is answered with ERROR and does not
+reach the core. Window commands and parameter writes are accepted as usual.
+The host restarts in the following order:
+
+1. Wait until CORE_RESET and SYNC are clear.
+2. Load the positions and velocities of the step's atoms through the window.
+3. Write 1 to CONTROL.RELOADED, which clears STALE.
+4. Write START. ABORTED clears as the START is accepted.
+
+The register block does not check the contents of the memories. The write of
+RELOADED is the host's statement that they are consistent.
+
+4.4 Errors
 ----------
 
 An access is answered with the two-cycle ERROR response of AHB-Lite, and has
@@ -434,6 +471,8 @@ Any                                           ``ahb_hsize`` is not a word
 Any                                           Unmapped offset
 Write to an R register                        Always
 Write of START = 1                            BUSY, CORE_RESET or SYNC is set
+Write of START = 1                            STALE is set, also with RELOADED = 1 in
+                                              the same write
 Write of START = 1                            ATOM_COUNT is 0 or above 512
 Write of START = 1                            WATER_BASE + WATER_COUNT or
                                               GROUP_BASE + GROUP_COUNT is above 256
@@ -446,8 +485,8 @@ fabric reset is asserted, or accepted while   reset has ended
 the register block is in reset
 ============================================= =========================================
 
-Parameter writes are never refused. A write of 0 to CONTROL ends with OKAY
-whatever the state.
+Parameter writes are never refused. A write to CONTROL with START = 0 ends
+with OKAY whatever the state, and so does a write of RELOADED alone.
 
 
 5. Concurrent requests
@@ -490,6 +529,15 @@ Force word that does not match the expected     Dropped and counted in DROPPED. 
 atom                                            does not advance
 Chain word and own step's end in one cycle      The step ends without waiting. The chain follows
                                                 the rules of section 4.2
+START and RELOADED in one write                 With STALE set, ERROR, and STALE stays set. With
+                                                STALE clear, the step starts
+RELOADED while a window write is outstanding    STALE clears at once. A START written next waits
+                                                behind the window command, so the step reads the
+                                                reloaded word
+RELOADED in the cycle that a core reset ends a  STALE is set. The end of the step wins
+step
+Window command while STALE is set               Executed as usual, so that the memories can be
+                                                loaded again
 =============================================== ==================================================
 
 
@@ -525,7 +573,7 @@ core again from its own copies, so that the core's parameter set equals the
 registers. SYNC clears when both are done. While SYNC is set STATUS.BUSY reads
 1, START and window commands are answered with ERROR and parameter writes are
 accepted. After power-up the same sequence loads the core's parameter set
-with the reset values.
+with the reset values. The bring-up leaves STATUS.STALE unchanged.
 
 6.3 Each reset alone
 --------------------
@@ -538,20 +586,25 @@ Reset          Behaviour
 ``core_rst_n`` The units, the bank arbiter and the core side of both paths are
                reset, and a running step is abandoned. The memories keep their
                contents, including the atoms that the abandoned step had already
-               written, so the host must load positions and velocities again
-               before the next START. ``force_in_ready`` and ``pos_out_valid``
-               are low. The ring keeps running, and the chain passes every word
-               unchanged until the copy's next START. The fabric side sets
-               STATUS.CORE_RESET. If BUSY was set it clears BUSY and sets ABORTED
-               and IRQ_STATUS.ABORTED, and DONE stays clear. With no step in
-               progress DONE keeps its value. An outstanding window command is
+               written. ``force_in_ready`` and ``pos_out_valid`` are low. The
+               ring keeps running, and the chain passes every word unchanged
+               until the copy's next START. The fabric side sets
+               STATUS.CORE_RESET. If BUSY was set by a step in progress, or the
+               core's run state is still awaited after a fabric reset, it clears
+               BUSY, sets ABORTED, STALE and IRQ_STATUS.ABORTED, and DONE stays
+               clear. START is then refused until the host has loaded the
+               positions and velocities again and written RELOADED, as section
+               4.3 describes. With no step in progress DONE and STALE keep
+               their values. An outstanding window command is
                abandoned and WIN_BUSY clears. A parameter write waiting for the
                command path ends with OKAY and reaches the core at bring-up, and
                a waiting START or WIN_CMD write ends with ERROR. When the reset
                ends the core reports that no step is in progress, and SYNC clears
                after the parameters are sent again
 ``fab_rst_n``  The register block and the fabric side of both paths are reset,
-               and every register takes its reset value. The core side of both
+               and every register except STATUS.STALE takes its reset value.
+               STALE keeps its value, so a fabric reset cannot hide an aborted
+               step from the host. The core side of both
                paths is reset too, but a running step continues. At bring-up the
                core reports the step as in progress, BUSY stays set and the
                step's results arrive at its end as usual. A step that ended while
@@ -564,6 +617,14 @@ Reset          Behaviour
                the edge is discarded, while the copy's own totals, which belong
                to the core, are kept. Steps and registers are not affected
 ============== =====================================================================
+
+The fabric domain takes a reset of both domains as the power-on reset when it
+sees ``fab_rst_n`` and ``core_rst_n`` asserted in the same ``fab_clk`` cycle,
+after its synchronizers. This is what happens at power-up, when both resets
+are held while the clocks start. The power-on reset also clears STALE, and the
+host must then load the memories as after power-up, whatever they held. A
+fabric reset that begins after a core reset has ended, or that ends before a
+core reset begins, is a fabric reset alone and keeps STALE.
 
 6.4 Ports during reset
 ----------------------

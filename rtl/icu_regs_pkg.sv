@@ -75,8 +75,11 @@ package icu_regs_pkg;
   endfunction
 
   // ==========================================================================
-  // STATUS and IRQ bits
+  // CONTROL, STATUS and IRQ bits
   // ==========================================================================
+
+  localparam int CONTROL_START    = 0;
+  localparam int CONTROL_RELOADED = 1;
 
   localparam int STATUS_BUSY       = 0;
   localparam int STATUS_DONE       = 1;
@@ -85,6 +88,7 @@ package icu_regs_pkg;
   localparam int STATUS_WIN_BUSY   = 4;
   localparam int STATUS_CORE_RESET = 5;
   localparam int STATUS_SYNC       = 6;
+  localparam int STATUS_STALE      = 7;
 
   localparam int IRQ_DONE    = 0;
   localparam int IRQ_ABORTED = 1;

@@ -61,6 +61,9 @@ module reg_block
   logic         step_busy;
   logic         step_done;
   logic         step_aborted;
+  logic         stale;
+  logic         run_unknown;
+  logic         abort;
   logic         iter_cap;
   logic         window_busy;
   logic         window_read;
@@ -102,6 +105,7 @@ module reg_block
   logic         mapped;
 
   logic         start_write;
+  logic         reloaded_write;
   logic         window_command_write;
   logic         param_write;
   logic         needs_path;
@@ -116,7 +120,7 @@ module reg_block
   logic         ahb_load;
   logic         wait_error;
   logic [31:0]  read_value;
-  logic [6:0]   status_word;
+  logic [7:0]   status_word;
 
   result_t      result;
   command_t     ahb_command;
@@ -157,7 +161,8 @@ module reg_block
   // Access checks
   // ==========================================================================
 
-  assign start_write          = writing & is_control & hwdata[0];
+  assign start_write          = writing & is_control & hwdata[CONTROL_START];
+  assign reloaded_write       = writing & is_control & hwdata[CONTROL_RELOADED];
   assign window_command_write = writing & is_window_command;
   assign param_write          = writing & is_param;
   assign needs_path           = start_write | window_command_write | param_write;
@@ -176,7 +181,7 @@ module reg_block
                    || (hwdata[WIN_MEMORY +: 2] == MEMORY_BPAR && hwdata[8:6] != 3'd0);
 
   // core_down is named because syncing follows it one cycle late
-  assign start_refused  = step_busy | syncing | core_down | config_bad;
+  assign start_refused  = step_busy | syncing | core_down | config_bad | stale;
   assign window_refused = step_busy | syncing | core_down | index_bad;
 
   assign refuse = !word_size
@@ -300,6 +305,7 @@ module reg_block
   assign status_word[STATUS_WIN_BUSY]   = window_busy;
   assign status_word[STATUS_CORE_RESET] = core_down;
   assign status_word[STATUS_SYNC]       = syncing;
+  assign status_word[STATUS_STALE]      = stale;
 
   always_comb begin
     read_value = 32'h0;
@@ -311,7 +317,7 @@ module reg_block
       read_value = window_rdata[address[1:0]*32 +: 32];
     end else begin
       case (address)
-        ADDR_STATUS:       read_value = {25'h0, status_word};
+        ADDR_STATUS:       read_value = {24'h0, status_word};
         ADDR_IRQ_STATUS:   read_value = {30'h0, irq_status};
         ADDR_IRQ_ENABLE:   read_value = {30'h0, irq_enable};
         ADDR_KE_SUM:       read_value = ke_sum;
@@ -399,6 +405,18 @@ module reg_block
   // Step state
   // ==========================================================================
 
+  // After a fabric reset with the core running, a step may be in progress
+  // until the run state arrives, so a core reset before then counts as abort.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_unknown <= core_rst_n;
+    end else if (core_down || state_load) begin
+      run_unknown <= 1'b0;
+    end
+  end
+
+  assign abort = core_down & (step_busy | run_unknown);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_busy    <= 1'b0;
@@ -406,7 +424,7 @@ module reg_block
       step_aborted <= 1'b0;
       iter_cap     <= 1'b0;
     end else if (core_down) begin
-      if (step_busy) begin
+      if (abort) begin
         step_busy    <= 1'b0;
         step_aborted <= 1'b1;
       end
@@ -421,6 +439,21 @@ module reg_block
       step_busy <= 1'b0;
       step_done <= 1'b1;
       iter_cap  <= result.data[END_ITER_CAP];
+    end
+  end
+
+  // A fabric reset alone keeps STALE, because the memories stay as the
+  // aborted step left them. Both domains in reset together is the power-on
+  // reset, which is the only reset that clears it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_down) begin
+        stale <= 1'b0;
+      end
+    end else if (abort) begin
+      stale <= 1'b1;
+    end else if (write_complete && reloaded_write) begin
+      stale <= 1'b0;
     end
   end
 
@@ -453,7 +486,7 @@ module reg_block
       if (end_load) begin
         irq_status[IRQ_DONE] <= 1'b1;
       end
-      if (core_down && step_busy) begin
+      if (abort) begin
         irq_status[IRQ_ABORTED] <= 1'b1;
       end
       if (write_complete && is_irq_enable) begin

@@ -433,7 +433,7 @@ module control_tb;
     iterations = 16'd42;
     write_reg(A_CONTROL, 32'h1);
     wait_status(STATUS_DONE, 1'b1);
-    check_reg(A_STATUS, 32'h0000_0002, 32'h0000_007F);
+    check_reg(A_STATUS, 32'h0000_0002, 32'h0000_00FF);
     check_reg(A_KE_SUM, ke);
     check_reg(A_RES_MAX, {8'h0, residual});
     check_reg(A_STEP_COUNTS, {16'd42, 16'd3});
@@ -448,6 +448,7 @@ module control_tb;
     logic [31:0]  rdata;
     logic         error;
     logic [127:0] word;
+    int           started;
 
     fork
       begin
@@ -468,7 +469,7 @@ module control_tb;
     fab_checked  = 1;
     core_checked = 1;
     wait_status(STATUS_SYNC, 1'b0);
-    check_reg(A_STATUS, 32'h0, 32'h7F);
+    check_reg(A_STATUS, 32'h0, 32'hFF);
     check_reg(A_LAMBDA, 32'h0040_0000);
     check_reg(A_STEP_CONFIG, 32'h0);
 
@@ -574,7 +575,7 @@ module control_tb;
     check_reg(A_CHAIN_RES, 32'h0000_0022);
 
     // ------------------------------------------------------------------------
-    // core reset alone in phase 1
+    // core reset alone in phase 1, START refused until RELOADED
     // ------------------------------------------------------------------------
     write_reg(A_IRQ_STATUS, 32'h3);
     hold_integrator = 1;
@@ -582,7 +583,7 @@ module control_tb;
     repeat (10) @(negedge core_clk);
     core_rst_n = 1'b0;
     wait_status(STATUS_CORE_RESET, 1'b1);
-    check_reg(A_STATUS, 32'h0000_0064, 32'h0000_007F);
+    check_reg(A_STATUS, 32'h0000_00E4, 32'h0000_00FF);
     check_reg(A_IRQ_STATUS, 32'h2);
     write_reg(A_CONTROL, 32'h1, 1'b1);
     write_reg(A_WIN_CMD, {15'h0, 1'b0, 2'b00, MEMORY_P, 3'b000, 9'd5}, 1'b1);
@@ -593,15 +594,63 @@ module control_tb;
     wait_status(STATUS_CORE_RESET, 1'b0, 10);
     read_reg(A_STATUS, data);
     if (!data[STATUS_BUSY] && data[STATUS_SYNC]) fail("BUSY clear while SYNC");
-    write_reg(A_CONTROL, 32'h1, data[STATUS_SYNC]);
-    if (data[STATUS_SYNC]) begin
-      wait_status(STATUS_SYNC, 1'b0);
-      run_step_and_check(32'h0000_9999, 24'h00_0303);
-    end else begin
-      wait_status(STATUS_DONE, 1'b1);
-    end
-    if (seen_lambda !== 24'h77_7777) fail("parameter written during core reset lost");
+    write_reg(A_CONTROL, 32'h1, 1'b1);
+    wait_status(STATUS_SYNC, 1'b0);
+    check_reg(A_STATUS, 32'h0000_0084, 32'h0000_00FF);
 
+    // a fabric reset alone keeps STALE
+    @(negedge fab_clk);
+    fab_rst_n = 1'b0;
+    repeat (6) @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    repeat (3) @(negedge fab_clk);
+    wait_status(STATUS_SYNC, 1'b0);
+    check_reg(A_STATUS, 32'h0000_0080, 32'h0000_00FF);
+    write_reg(A_LAMBDA, 32'h0077_7777);
+    configure_step(10'd4, 4'd3);
+
+    // refused while STALE, START with RELOADED in one write included
+    started = steps_started;
+    write_reg(A_CONTROL, 32'h1, 1'b1);
+    write_reg(A_CONTROL, 32'h3, 1'b1);
+    repeat (20) @(negedge core_clk);
+    if (steps_started != started) fail("START while STALE reached the core");
+    check_reg(A_STATUS, 32'h0000_0080, 32'h0000_00FF);
+
+    // reload through the window, then RELOADED
+    window_write_word(MEMORY_P, 9'd5, 128'h0000_0501_0000_0130_0000_0120_0000_0110);
+    window_write_word(MEMORY_V, 9'd5, 128'h5555_0000_0000_0013_0000_0012_0000_0011);
+    window_read_word(MEMORY_P, 9'd5, word);
+    if (word !== 128'h0000_0501_0000_0130_0000_0120_0000_0110) fail("window write while STALE");
+    write_reg(A_CONTROL, 32'h2);
+    check_reg(A_STATUS, 32'h0000_0000, 32'h0000_0080);
+    run_step_and_check(32'h0000_9999, 24'h00_0303);
+    if (steps_started != started + 1) fail("START after RELOADED not taken");
+    if (seen_lambda !== 24'h77_7777) fail("parameter written after the resets lost");
+    if (seen_position !== 128'h0000_0501_0000_0130_0000_0120_0000_0110) fail("step did not read the reloaded word");
+
+    // ------------------------------------------------------------------------
+    // core reset as the fabric leaves reset during a step
+    // ------------------------------------------------------------------------
+    write_reg(A_IRQ_STATUS, 32'h3);
+    hold_integrator = 1;
+    write_reg(A_CONTROL, 32'h1);
+    repeat (10) @(negedge core_clk);
+    @(negedge fab_clk);
+    fab_rst_n = 1'b0;
+    repeat (6) @(negedge fab_clk);
+    fab_rst_n  = 1'b1;
+    core_rst_n = 1'b0;
+    hold_integrator = 0;
+    repeat (12) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_status(STATUS_SYNC, 1'b0);
+    check_reg(A_STATUS, 32'h0000_0084, 32'h0000_00FF);
+    check_reg(A_IRQ_STATUS, 32'h2);
+    write_reg(A_CONTROL, 32'h2);
+    check_reg(A_STATUS, 32'h0000_0004, 32'h0000_00FF);
+    write_reg(A_IRQ_STATUS, 32'h3);
+    configure_step(10'd4, 4'd3);
     // ------------------------------------------------------------------------
     // fabric reset alone in phase 1
     // ------------------------------------------------------------------------

@@ -130,8 +130,10 @@ The findings of the first review are listed below.
        pass collided in each cycle, and an odd one after any one-cycle gap in
        the force stream.
      - Medium
-     - Odd read-to-write distance, write-back first, and the next read slips
-       one cycle where it would collide.
+     - Odd read-to-write distance and write-back first. Reads of even atoms
+       issue only in even cycles and odd atoms only in odd cycles, because a
+       read that slips at each conflict moved the conflict to every later
+       write.
      - stream (planned), one-cycle gaps in ``force_in``, with the step cycles
        reported with and without gaps.
    * - R11
@@ -215,9 +217,9 @@ The second review found the cases below in the fixed plan.
        stream realigned, so atoms 0 to 199 were advanced twice, and the step
        ended with a normal status.
      - High
-     - A step ended by a core reset is reported as aborted, not as done.
-       The specification requires the host to load the positions and
-       velocities again before the next START.
+     - A step ended by a core reset is reported as aborted, not as done, and
+       sets STALE. START is answered with ERROR until the host has reloaded
+       positions and velocities and written RELOADED.
      - resets (planned), a core reset in phase 1, with ABORTED checked and
        the reloaded step compared with the model.
    * - S5

@@ -129,7 +129,8 @@ flight through that copy.
 After a core reset that ended a step, the host must load the positions and
 velocities again before it starts the next step, because the abandoned step
 has already written some atoms in place. The register block reports such a
-step as aborted.
+step as aborted, sets STALE and refuses START until the host writes
+RELOADED after the reload.
 
 
 6. Chain and ring

@@ -419,10 +419,14 @@ A step runs in three phases.
    each atom in atom order, takes the atom's force word from ``force_in``,
    and writes both words back. The distance from a read to the write of the
    same atom is odd, so an unbroken stream alternates between the banks and
-   does not meet its write-back. After a gap in the force stream the next
-   read slips one cycle where it would meet a write. A force word whose atom
-   index or step parity does not match the expected atom is dropped and
-   counted.
+   does not meet its write-back. Reads of even atoms issue only in even
+   cycles and reads of odd atoms only in odd cycles, counted from the
+   integrator's start, so a gap in the force stream costs at most one cycle
+   and never brings a read onto the bank of a write. A read that slips one
+   cycle at each conflict, as first planned, turned every later write into a
+   new conflict, about a hundred a step at 10% force gaps. A force word
+   whose atom index or step parity does not match the expected atom is
+   dropped and counted.
 2. Constrain. SETTLE and SHAKE/RATTLE run at the same time on disjoint atoms
    and share the four banks through the arbiter. SETTLE takes one water in
    eight cycles. SHAKE/RATTLE loads one batch at a time into its scratch file,
@@ -444,9 +448,11 @@ register block, which raises ``irq`` if enabled. The end of a step never
 waits for the chain.
 
 A core reset during a step abandons it after some atoms have been written in
-place. The host must therefore load the positions and velocities again
-before the next START, since a step repeated on the memories as they stand
-would advance those atoms twice.
+place, and a step repeated on the memories as they stand would advance those
+atoms twice. The register block therefore sets STALE together with ABORTED
+and answers START with ERROR until the host has loaded the positions and
+velocities again and written RELOADED. The interface specification, section
+4.3, gives the order of the restart.
 
 9.4 Chain and ring in the column
 ================================

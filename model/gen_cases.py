@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import settle
 import shake
 import step
-from fixed import sat, unsigned
+from fixed import rnd, sat, unsigned
 from reduce import chain_word
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -809,6 +809,58 @@ def settle_corners():
     return case
 
 
+def frame_y_unclamped(offsets, settle_p):
+    """Frame axis Y of a water at rest, before its 18-bit saturation"""
+    trace = {}
+    b, c = offsets[1], offsets[2]
+    settle.settle_core(b, c, b, c, settle_p, trace)
+    zn, xn = trace["zn"], trace["xn"]
+    return [rnd(zn[(k + 1) % 3] * xn[(k + 2) % 3] - zn[(k + 2) % 3] * xn[(k + 1) % 3], 17)
+            for k in range(3)]
+
+
+def settle_axes():
+    case = Case("settle_axes", 42, 13, "rigid waters with the H-O-H bisector along a coordinate "
+                "axis, turned about it to where the frame axis Y rounds past -1 and takes the "
+                "lower clamp of its 18-bit saturation")
+    case.notes.append("the first step only translates each water, so the old and new vectors "
+                      "are the ones chosen")
+    rc = HH_WATER / 2.0
+    height = math.sqrt(OH_WATER * OH_WATER - rc * rc)
+    unit = 1 << 20
+    chosen = []
+    # Y points against the bisector, so a bisector along +x, +y or +z
+    for axis in range(3):
+        found = 0
+        for turn_index in range(720):
+            turn = 2.0 * math.pi * turn_index / 720.0
+            bisector = [0.0, 0.0, 0.0]
+            bisector[axis] = height
+            across = [0.0, 0.0, 0.0]
+            across[(axis + 1) % 3] = -math.sin(turn) * rc
+            across[(axis + 2) % 3] = math.cos(turn) * rc
+            offsets = [[0, 0, 0],
+                       [round((bisector[k] + across[k]) * unit) for k in range(3)],
+                       [round((bisector[k] - across[k]) * unit) for k in range(3)]]
+            if min(frame_y_unclamped(offsets, case.settle_p)) < -(1 << 17) and found < 4:
+                chosen.append(offsets)
+                found += 1
+    masses = [MASS[WATER_O], MASS[WATER_H], MASS[WATER_H]]
+    sigma = math.sqrt(KT / sum(masses))
+    for index, offsets in enumerate(chosen):
+        atoms = case.add_water([0.0, 0.0, 0.0])
+        centre = [to_position(value) for value in grid_point(index, 0.4, 4)]
+        drift = [to_velocity(case.rng.gauss(0, sigma)) for _ in range(3)]
+        for atom, offset in zip(atoms, offsets):
+            case.pos[atom] = [centre[k] + (offset[k] << 4) for k in range(3)]
+            case.vel[atom] = list(drift)
+    while case.next_atom < case.atoms:
+        case.add_free(12, add(grid_point(case.next_atom, 0.4, 4), [0.0, 0.0, 2.0]))
+    case.add_step([[0, 0, 0] for _ in range(case.atoms)], first_step=1)
+    case.add_step(case.random_forces(2000.0))
+    return case
+
+
 # =============================================================================
 # Chain scenario
 # =============================================================================
@@ -951,7 +1003,7 @@ def pair_scenario(south, north):
 def main():
     cases = [workload(), small(), small("small_pair", 12), shake_hazards(), shake_cap(),
              shake_capacity(), rigid_pair(), integrator_edges(), scale_ties(), energy_saturation(),
-             constraint_edges(), settle_corners()]
+             constraint_edges(), settle_corners(), settle_axes()]
     for case in cases:
         case.run()
         case.write()

@@ -381,8 +381,13 @@ module icu_pair_tb;
     u_c1.wait_ready();
     u_c1.u_ahb.write(32'h008, 32'h3);
 
-    // the north copy repeats its step, then both go on
+    // the north copy refuses START until it is reloaded and RELOADED is
+    // written, then repeats its step, and both go on
+    u_c1.read_registers(12'h004, 1);
+    u_c1.check32("north STATUS after its core reset in a step", u_c1.u_ahb.r_rdata[0], 32'h84);
+    u_c1.u_ahb.expect_error(1'b1, 12'h000, 32'h1, 3'd2, "north START while STALE");
     u_c1.load_atoms(3);
+    u_c1.u_ahb.write(12'h000, 32'h2);
     u_c1.leftover_first = u_c1.u_force.sent;
     u_c1.leftover_step  = 4;
     u_c1.run_step(4, config_of(1, 4, 1'b0));

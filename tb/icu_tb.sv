@@ -40,6 +40,7 @@ module icu_tb;
   localparam int WIN_BUSY   = 4;
   localparam int CORE_RESET = 5;
   localparam int SYNC       = 6;
+  localparam int STALE      = 7;
 
   localparam logic [1:0] MEMORY_P    = 2'd0;
   localparam logic [1:0] MEMORY_V    = 2'd1;
@@ -538,6 +539,29 @@ module icu_tb;
     endcase
   endtask
 
+  // Drops fab_rst_n 0.1 ns before a fab_clk edge that comes at least
+  // 0.3 ns after one core_clk edge and before the next
+  task automatic fab_reset_before_core_edge();
+    realtime fab_edge;
+    realtime core_edge;
+    realtime lead;
+    bit      placed;
+
+    placed = 1'b0;
+    while (!placed) begin
+      @(posedge fab_clk);
+      fab_edge = $realtime;
+      @(posedge core_clk);
+      core_edge = $realtime;
+      lead      = fab_edge + FAB_PERIOD_NS - core_edge;
+      if (lead > 0.3 && lead < core_period_ns - 0.3) begin
+        #(lead - 0.1);
+        fab_rst_n = 1'b0;
+        placed    = 1'b1;
+      end
+    end
+  endtask
+
   task automatic reset_all();
     core_rst_n = 1'b0;
     fab_rst_n  = 1'b0;
@@ -735,7 +759,7 @@ module icu_tb;
     check_true($sformatf("step %0d: STATUS after START shows BUSY and not DONE (%02h)",
                          index, u_ahb.r_rdata[start_slot + 1]),
                u_ahb.r_rdata[start_slot + 1][BUSY] && !u_ahb.r_rdata[start_slot + 1][DONE]
-               && !u_ahb.r_rdata[start_slot + 1][ABORTED]);
+               && !u_ahb.r_rdata[start_slot + 1][ABORTED] && !u_ahb.r_rdata[start_slot + 1][STALE]);
   endtask
 
   task automatic do_begin_step(input int index, input logic [31:0] configuration);
@@ -942,7 +966,7 @@ module icu_tb;
         SV_FINISH_STEP:     do_finish_step(sv_index);
         SV_EXPECT_CHAIN:    do_expect_chain(sv_chain, sv_text);
         SV_CHAIN_REGISTERS: do_check_chain_registers(sv_valid, sv_chain, sv_text);
-        SV_EXPECT_STATUS:   do_expect_status(sv_mask[6:0], sv_word[6:0], sv_text);
+        SV_EXPECT_STATUS:   do_expect_status(sv_mask[7:0], sv_word[7:0], sv_text);
         SV_CHECK_MASK:      do_check_mask(sv_address, sv_mask, sv_text);
         default:            fail("unknown bench service");
       endcase
@@ -1024,9 +1048,9 @@ module icu_tb;
     call(SV_CHAIN_REGISTERS);
   endtask
 
-  task automatic expect_status(input logic [6:0] mask, input logic [6:0] want, input string what);
-    sv_mask = {25'h0, mask};
-    sv_word = {25'h0, want};
+  task automatic expect_status(input logic [7:0] mask, input logic [7:0] want, input string what);
+    sv_mask = {24'h0, mask};
+    sv_word = {24'h0, want};
     sv_text = what;
     call(SV_EXPECT_STATUS);
   endtask
@@ -1082,11 +1106,11 @@ module icu_tb;
   endtask
 
   // Reads STATUS and compares the fields that the mask selects
-  task automatic do_expect_status(input logic [6:0] mask, input logic [6:0] want, input string what);
+  task automatic do_expect_status(input logic [7:0] mask, input logic [7:0] want, input string what);
     logic [31:0] status;
     reg_read(STATUS, status);
     checks = checks + 1;
-    if ((status[6:0] & mask) !== (want & mask) || status[31:7] !== 25'h0) begin
+    if ((status[7:0] & mask) !== (want & mask) || status[31:8] !== 24'h0) begin
       fail($sformatf("%s: STATUS %02h, expected %02h under mask %02h", what, status, want, mask));
     end
   endtask
@@ -1176,7 +1200,7 @@ module icu_tb;
     u_chain.record   = 1'b1;
     u_pos.check_hold = 1'b1;
     repeat (6) @(posedge fab_clk);
-    expect_status(7'h41, 7'h41, "bring-up");
+    expect_status(8'hC1, 8'h41, "bring-up");
     u_ahb.expect_error(1'b1, CONTROL, 32'h1, 3'd2, "START during bring-up");
     u_ahb.expect_error(1'b1, WIN_CMD, window_command(1'b0, MEMORY_P, 0), 3'd2,
                        "window command during bring-up");
@@ -1184,7 +1208,7 @@ module icu_tb;
     wait_ready("power-up reset");
 
     // reset values
-    expect_status(7'h7F, 7'h00, "after bring-up");
+    expect_status(8'hFF, 8'h00, "after bring-up");
     reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS reset");
     reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset");
     reg_expect(KE_SUM, 32'h0, "KE_SUM reset");
@@ -1247,7 +1271,7 @@ module icu_tb;
       u_ahb.expect_error(1'b1, read_only[i], 32'hFFFF_FFFF, 3'd2,
                          $sformatf("write of read-only %03h", read_only[i]));
     end
-    expect_status(7'h7F, 7'h00, "after writes to STATUS");
+    expect_status(8'hFF, 8'h00, "after writes to STATUS");
     reg_expect(KE_SUM, 32'h0, "KE_SUM after a refused write");
     reg_expect(CHAIN_STATUS, 32'h0, "CHAIN_STATUS after a refused write");
 
@@ -1261,7 +1285,10 @@ module icu_tb;
     end
     reg_expect(LAMBDA, 32'h0012_3456, "LAMBDA after refused writes");
     reg_write(CONTROL, 32'h0);
-    expect_status(7'h7F, 7'h00, "after a write of 0 to CONTROL");
+    expect_status(8'hFF, 8'h00, "after a write of 0 to CONTROL");
+    reg_write(CONTROL, 32'h2);
+    expect_status(8'hFF, 8'h00, "after RELOADED with STALE clear");
+    reg_expect(CONTROL, 32'h0, "CONTROL read after RELOADED");
 
     // START refused for its parameters
     reg_write(WATER, 32'h0);
@@ -1278,14 +1305,14 @@ module icu_tb;
     u_ahb.expect_error(1'b1, CONTROL, 32'h1, 3'd2, "START with GROUP past TOPO");
     reg_write(GROUP, {7'h0, 9'd256, 8'h0, 8'd1});
     u_ahb.expect_error(1'b1, CONTROL, 32'h1, 3'd2, "START with 256 groups from entry 1");
-    expect_status(7'h7F, 7'h00, "after refused STARTs");
+    expect_status(8'hFF, 8'h00, "after refused STARTs");
 
     // window commands out of range
     u_ahb.expect_error(1'b1, WIN_CMD, window_command(1'b0, MEMORY_TOPO, 256), 3'd2, "TOPO read 256");
     u_ahb.expect_error(1'b1, WIN_CMD, window_command(1'b1, MEMORY_TOPO, 300), 3'd2, "TOPO write 300");
     u_ahb.expect_error(1'b1, WIN_CMD, window_command(1'b0, MEMORY_BPAR, 64), 3'd2, "BPAR read 64");
     u_ahb.expect_error(1'b1, WIN_CMD, window_command(1'b1, MEMORY_BPAR, 511), 3'd2, "BPAR write 511");
-    expect_status(7'h7F, 7'h00, "after refused window commands");
+    expect_status(8'hFF, 8'h00, "after refused window commands");
 
     // memories, with the last atom's velocity word left wrong for now
     program_parameters();
@@ -1354,7 +1381,7 @@ module icu_tb;
     hold_forces = 1'b1;
     begin_step_queued(0, step_word[0]);
     hold_forces = 1'b0;
-    expect_status(7'h7F, 7'h01, "during a step");
+    expect_status(8'hFF, 8'h01, "during a step");
     u_ahb.clear();
     u_ahb.push(1'b1, 1'b1, LAMBDA, step_word[5], 3'd2, 0);
     u_ahb.push(1'b1, 1'b0, LAMBDA, 32'h0, 3'd2, 0);
@@ -1366,7 +1393,7 @@ module icu_tb;
                        "window write during a step");
     u_ahb.expect_error(1'b1, WIN_CMD, window_command(1'b0, MEMORY_V, 1), 3'd2,
                        "window read during a step");
-    expect_status(7'h7F, 7'h01, "after refused commands during a step");
+    expect_status(8'hFF, 8'h01, "after refused commands during a step");
     u_force.enable = 1'b1;
     finish_step(0);
 
@@ -1394,7 +1421,7 @@ module icu_tb;
     // core in reset: START and window refused, parameters taken
     pin_after_edge(0, 1'b0);
     repeat (6) @(posedge fab_clk);
-    expect_status(7'h27, 7'h22, "core in reset");
+    expect_status(8'hA7, 8'h22, "core in reset");
     u_ahb.expect_error(1'b1, CONTROL, 32'h1, 3'd2, "START with the core in reset");
     u_ahb.expect_error(1'b1, WIN_CMD, window_command(1'b0, MEMORY_P, 0), 3'd2,
                        "window command with the core in reset");
@@ -1402,7 +1429,7 @@ module icu_tb;
     pin_after_edge(0, 1'b1);
     wait_ready("core reset");
     reg_expect(LAMBDA, step_word[9], "LAMBDA written in core reset");
-    expect_status(7'h7F, 7'h02, "after a core reset with no step");
+    expect_status(8'hFF, 8'h02, "after a core reset with no step");
 
     // the parameter written in reset reaches the core at bring-up
     u_ahb.clear();
@@ -1452,7 +1479,7 @@ module icu_tb;
     wait_core_cycles(4);
     step_window = 1'b0;
     repeat (6) @(posedge fab_clk);
-    expect_status(7'h2F, 7'h24, "core reset during a step");
+    expect_status(8'hAF, 8'hA4, "core reset during a step");
     reg_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS after an abandoned step");
     check_true("irq high for ABORTED", irq === 1'b1);
     u_ahb.expect_error(1'b1, CONTROL, 32'h1, 3'd2, "START in core reset");
@@ -1470,17 +1497,29 @@ module icu_tb;
     check_true($sformatf("STATUS just after core reset shows it (%02h)", value),
                value[CORE_RESET] || value[SYNC]);
     wait_ready("core reset in a step");
-    expect_status(7'h7F, 7'h04, "after an abandoned step");
+    expect_status(8'hFF, 8'h84, "after an abandoned step");
     reg_expect(LAMBDA, step_word[5], "LAMBDA written while the core went into reset");
     reg_write(IRQ_STATUS, 32'h2);
 
-    // the host reloads the atoms, and the words left on the stream are dropped
+    // START refused while STALE, also with RELOADED in the same write
+    u_ahb.expect_error(1'b1, CONTROL, 32'h1, 3'd2, "START while STALE");
+    u_ahb.expect_error(1'b1, CONTROL, 32'h3, 3'd2, "START and RELOADED while STALE");
+    expect_status(8'hFF, 8'h84, "refused STARTs keep STALE");
+
+    // The host reloads the atoms through the window, which STALE does not
+    // refuse, with the last word left wrong. The right word, RELOADED and
+    // START then go back to back, so the step must see the window write, and
+    // the words left on the stream are dropped.
     random_gaps    = 1'b0;
     load_atoms(0);
+    window_write(MEMORY_V, atoms - 1, 128'h0);
+    u_ahb.expect_error(1'b1, CONTROL, 32'h1, 3'd2, "START after the reload, before RELOADED");
     leftover_first = u_force.sent;
     leftover_step  = 1;
     u_ahb.clear();
     u_ahb.push(1'b1, 1'b1, STEP_CONFIG, step_word[4], 3'd2, 0);
+    push_window_write(MEMORY_V, atoms - 1, vmem_word[atoms - 1]);
+    u_ahb.push(1'b1, 1'b1, CONTROL, 32'h2, 3'd2, 0);
     begin_step_queued(1, step_word[4]);
     finish_step(1);
 
@@ -1508,7 +1547,7 @@ module icu_tb;
     expect_met_reset(1, asserted, released, "parameter write behind a window read in a fabric reset");
     repeat (4) @(posedge fab_clk);
     wait_ready("fabric reset with a window read");
-    expect_status(7'h7F, 7'h00, "after a fabric reset with no step");
+    expect_status(8'hFF, 8'h00, "after a fabric reset with no step");
     program_parameters();
     window_read(MEMORY_P, 9, word);
     check128("P word 9 after a fabric reset", word,
@@ -1542,7 +1581,7 @@ module icu_tb;
     expect_met_reset(1, asserted, released, "parameter write waiting in a fabric reset");
     repeat (4) @(posedge fab_clk);
     wait_ready("fabric reset in a step");
-    expect_status(7'h7F, 7'h01, "step still running after a fabric reset");
+    expect_status(8'hFF, 8'h01, "step still running after a fabric reset");
     reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a fabric reset");
     reg_expect(LAMBDA, 32'h0040_0000, "LAMBDA after a fabric reset");
     reg_expect(STEP_CONFIG, 32'h0, "STEP_CONFIG after a fabric reset");
@@ -1572,10 +1611,37 @@ module icu_tb;
     u_ahb.expect_error(1'b1, IRQ_ENABLE, 32'h3, 3'd2, "access in the first cycle after a fabric reset");
     wait_ready("fabric reset over a step end");
     reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the refused write");
-    expect_status(7'h7F, 7'h02, "step that ended in a fabric reset");
+    expect_status(8'hFF, 8'h02, "step that ended in a fabric reset");
     reg_write(IRQ_ENABLE, 32'h3);
     finish_step(3);
     program_parameters();
+
+    // Core reset asserted as a fabric reset in phase 1 ends. Both resets
+    // reach each domain at the same edges, so they never overlap and the
+    // core never reports its run state, and the step counts as aborted.
+    begin_step(4, step_word[16]);
+    wait_forces(atoms / 3);
+    pin_after_edge(1, 1'b0);
+    repeat (10) @(posedge fab_clk);
+    @(posedge fab_clk);
+    #0.1;
+    fab_rst_n  = 1'b1;
+    core_rst_n = 1'b0;
+    wait_core_cycles(4);
+    step_window = 1'b0;
+    repeat (8) @(posedge fab_clk);
+    expect_status(8'hAF, 8'hA4, "core reset before the run state after a fabric reset");
+    reg_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS after a step aborted at bring-up");
+    pin_after_edge(0, 1'b1);
+    wait_ready("core reset after a fabric reset in a step");
+    expect_status(8'hFF, 8'h84, "after a step aborted at bring-up");
+    reg_write(IRQ_STATUS, 32'h2);
+    program_parameters();
+    u_ahb.expect_error(1'b1, CONTROL, 32'h1, 3'd2, "START while STALE after a bring-up abort");
+    load_atoms(3);
+    reg_write(CONTROL, 32'h2);
+    leftover_first = u_force.sent;
+    leftover_step  = 4;
 
     // net reset with a chain total held, then in phase 1
     begin_step(4, step_word[16] | (32'h1 << 25));
@@ -1584,7 +1650,7 @@ module icu_tb;
     wait_core_cycles(6);
     u_chain.send({4'd4, 4'd2, 32'h0000_0007, 24'h00_0009});
     wait_core_cycles(14);
-    expect_status(7'h7F, 7'h02, "net reset");
+    expect_status(8'hFF, 8'h02, "net reset");
     @(posedge fab_clk);
     #0.1;
     net_rst_n = 1'b1;
@@ -1612,7 +1678,7 @@ module icu_tb;
     fork
       begin
         u_ahb.run();
-        expect_status(7'h30, 7'h20, "window read abandoned in core reset");
+        expect_status(8'hB0, 8'h20, "window read abandoned in core reset");
       end
       begin
         wait_slot(0);
@@ -1686,9 +1752,23 @@ module icu_tb;
     repeat (8) @(posedge fab_clk);
     pin_after_edge(0, 1'b1);
     wait_ready("core reset in the force stream");
-    expect_status(7'h7F, 7'h04, "after a core reset in the force stream");
+    expect_status(8'hFF, 8'h84, "after a core reset in the force stream");
     reg_write(IRQ_STATUS, 32'h2);
+
+    // a fabric reset alone keeps STALE, and START stays refused until the
+    // reload is acknowledged
+    pin_after_edge(1, 1'b0);
+    repeat (8) @(posedge fab_clk);
+    pin_after_edge(1, 1'b1);
+    repeat (4) @(posedge fab_clk);
+    wait_ready("fabric reset with STALE set");
+    expect_status(8'hFF, 8'h80, "fabric reset alone keeps STALE");
+    u_ahb.expect_error(1'b1, CONTROL, 32'h1, 3'd2, "START while STALE after a fabric reset");
+    program_parameters();
     load_atoms(2);
+    u_ahb.expect_error(1'b1, CONTROL, 32'h1, 3'd2, "START after the reload, before RELOADED");
+    reg_write(CONTROL, 32'h2);
+    expect_status(8'hFF, 8'h00, "RELOADED clears STALE");
     leftover_first   = u_force.sent;
     leftover_step    = 3;
     check_velocities = 1'b1;
@@ -1746,6 +1826,10 @@ module icu_tb;
       run_step(index);
     end
     next_case("settle_corners");
+    for (int index = 0; index < steps; index++) begin
+      run_step(index);
+    end
+    next_case("settle_axes");
     for (int index = 0; index < steps; index++) begin
       run_step(index);
     end
@@ -1895,6 +1979,7 @@ module icu_tb;
       pin_after_edge(1, 1'b1);
       repeat (4) @(posedge fab_clk);
       wait_ready("resets in scan mode");
+      expect_status(8'hFF, 8'h00, "core and fabric reset together clear STALE");
       program_parameters();
       load_atoms(-1);
       $display("scan_mode %0d: reset to port in %0d core, %0d fabric and %0d net cycles",
@@ -1904,9 +1989,28 @@ module icu_tb;
     check_true("fabric reset bypassed in scan mode", fab_latency[1] + 2 <= fab_latency[0]);
     check_true("net reset bypassed in scan mode", net_latency[1] + 2 <= net_latency[0]);
 
-    // a whole step with the synchronizers bypassed
-    run_step(0);
-    scan_mode = 1'b0;
+    // A whole step with the synchronizers bypassed, then a fabric reset with
+    // START the last command on the path. The fabric side drops its request
+    // at the next fab_clk edge and the core side sees the pin at its next
+    // core_clk edge, so the START must not be taken again. The second try
+    // has one command more, so that one of the two leaves the request high.
+    check_velocities = 1'b0;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      if (attempt == 1) begin
+        reg_write(DT_Q, config_word[6]);
+      end
+      run_step(0);
+      fab_reset_before_core_edge();
+      repeat (8) @(posedge fab_clk);
+      pin_after_edge(1, 1'b1);
+      repeat (4) @(posedge fab_clk);
+      wait_ready("fabric reset after a step in scan mode");
+      expect_status(8'hFF, 8'h00, "fabric reset after a step in scan mode");
+      program_parameters();
+      load_atoms(-1);
+    end
+    check_velocities = 1'b1;
+    scan_mode        = 1'b0;
   endtask
 
   // ==========================================================================

@@ -1,0 +1,171 @@
+# ============================================================================
+# Makefile  Build, layout and checks of the ICU macro
+# ============================================================================
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+
+DESIGN       ?= icu
+BUILD        ?= build
+OUT          := $(BUILD)/$(DESIGN)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC          := constraints/$(DESIGN)_func.sdc
+
+export DESIGN PLATFORM_DIR
+
+# Sources as the design description lists them, less the simulation models
+# of the macros, which synthesis takes from their Liberty views
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("sim/")))' designs/$(DESIGN).json)
+
+# The pair keeps each ICU as a hardened block
+BLACKBOXES_icu_pair := icu
+
+# Simulator checks of resets and scan chains
+include tools/checks.mk
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC) constraints/icu_layout.sdc
+STAGE_ENV    = BUILD_DIR=$(OUT) NETLIST=$(OUT)/synth.v
+
+# Runs a layout stage with its log, showing the end of the log on failure
+define stage
+	$(STAGE_ENV) $(PNR_RUN) flow/$(1).tcl > $(OUT)/$(1).log 2>&1 || (tail -25 $(OUT)/$(1).log; exit 1)
+endef
+
+# Content stamps: a stage runs again when the content of its sources
+# changes, not their dates, so a build folder kept from an earlier checkout
+# stays valid. The stamp is rewritten only when the checksums differ.
+STAMPS := $(OUT)/stamps
+
+define stamp_rule
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp_rule,synth,designs/$(DESIGN).json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl))
+$(eval $(call stamp_rule,floorplan,flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,grid,flow/grid.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,global_place,flow/global_place.tcl tools/hooks/global_place.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,scan_stitch,flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,detail_place,flow/detail_place.tcl tools/hooks/detail_place.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,picture,flow/picture.tcl))
+$(eval $(call stamp_rule,equivalence,tools/equivalence.tcl))
+
+.PHONY: FORCE all tools synth floorplan grid scan global_place stitch place picture equivalence \
+        check_floorplan check_floorplan_bad early_icu early_icu_pair ci clean
+
+all: place
+
+# The tools of tools/tools.mk must be installed
+tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(OUT)/synth.v
+
+$(OUT)/rtl.f: $(STAMPS)/synth.sha
+	mkdir -p $(OUT)
+	printf '%s\n' $(RTL_FILES) > $@
+
+$(OUT)/synth.v: $(OUT)/rtl.f $(STAMPS)/synth.sha
+	RTL_LIST=$(OUT)/rtl.f SDC_FILE=$(SDC) OUT_DIR=$(OUT) BLACKBOXES="$(BLACKBOXES_$(DESIGN))" \
+	    $(SYNTH_RUN) > $(OUT)/synth.log 2>&1 || (tail -25 $(OUT)/synth.log; exit 1)
+
+# ============================================================================
+# Layout through placement
+# ============================================================================
+
+floorplan:    $(OUT)/floorplan.odb
+grid:         $(OUT)/grid.odb
+scan:         $(OUT)/scan_swap.odb
+global_place: $(OUT)/global_place.odb
+stitch:       $(OUT)/scan_stitch.odb
+place:        $(OUT)/placed.odb
+
+$(OUT)/floorplan.odb: $(OUT)/synth.v $(STAMPS)/floorplan.sha
+	$(call stage,floorplan)
+
+$(OUT)/grid.odb: $(OUT)/floorplan.odb $(STAMPS)/grid.sha
+	$(call stage,grid)
+
+$(OUT)/scan_swap.odb: $(OUT)/grid.odb $(STAMPS)/scan_swap.sha
+	$(call stage,scan_swap)
+
+$(OUT)/global_place.odb: $(OUT)/scan_swap.odb $(STAMPS)/global_place.sha
+	$(call stage,global_place)
+
+$(OUT)/scan_stitch.odb: $(OUT)/global_place.odb $(STAMPS)/scan_stitch.sha
+	$(call stage,scan_stitch)
+
+$(OUT)/placed.odb: $(OUT)/scan_stitch.odb $(STAMPS)/detail_place.sha
+	$(call stage,detail_place)
+
+picture: $(OUT)/placed.png
+
+$(OUT)/placed.png: $(OUT)/placed.odb $(STAMPS)/picture.sha
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/placed.def IMAGE_FILE=$@ \
+	    openroad -no_init -exit flow/picture.tcl > $(OUT)/picture.log 2>&1 || (tail -25 $(OUT)/picture.log; exit 1)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Floorplan and scan targets on the placed design
+check_floorplan: $(OUT)/placed.odb
+	FLOORPLAN_DEF=$(OUT)/floorplan.def PLACED_DEF=$(OUT)/placed.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/check_floorplan.log 2>&1; \
+	    status=$$?; grep '^PASS\|^FAIL\|^check_floorplan\|chain ' $(OUT)/check_floorplan.log; exit $$status
+
+# The check must refuse a floorplan with an SRAM turned against its pair
+check_floorplan_bad:
+	mkdir -p $(OUT)
+	FLOORPLAN_DEF=tests/cases/floorplan_bad.def PLACED_DEF=tests/cases/floorplan_bad.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/check_floorplan_bad.log 2>&1; \
+	    status=$$?; grep '^FAIL' $(OUT)/check_floorplan_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "check_floorplan passed a bad floorplan"; exit 1; fi; \
+	    grep -q '^FAIL  u_v0 stands MY, got R0' $(OUT)/check_floorplan_bad.log
+
+# Equivalence of the global placement's netlist with the RTL
+equivalence: $(OUT)/global_place.odb $(STAMPS)/equivalence.sha
+	OUT_DIR=$(OUT) RTL_LIST=$(OUT)/rtl.f NETLIST=$(OUT)/global_place.v $(EQUIV_RUN)
+
+# Sign-off's early checks: the placed DEF of the macro, the synthesized
+# netlist of the pair, whose level is not placed in CI
+early_icu: $(OUT)/global_place.odb
+	signoff run signoff/icu.toml -j 4 --early $(OUT)/global_place.def
+
+early_icu_pair: $(OUT)/synth.v
+	signoff run signoff/icu_pair.toml -j 4 --early $(OUT)/synth.v
+
+# ============================================================================
+# CI and housekeeping
+# ============================================================================
+
+# Every step runs, so that one failure hides no other, and any failure fails
+# CI. The early sign-off of the macro, the longest step, runs beside the rest.
+ci:
+	mkdir -p $(BUILD)
+	status=0; \
+	$(MAKE) DESIGN=icu global_place || status=1; \
+	$(MAKE) DESIGN=icu early_icu > $(BUILD)/early_icu.log 2>&1 & early=$$!; \
+	signoff run signoff/icu.toml --only lock,design,bench,mutants || status=1; \
+	$(MAKE) DESIGN=icu equivalence || status=1; \
+	$(MAKE) DESIGN=icu_pair early_icu_pair || status=1; \
+	$(MAKE) DESIGN=icu place check_floorplan || status=1; \
+	$(MAKE) DESIGN=icu check_floorplan_bad || status=1; \
+	wait $$early || status=1; \
+	cat $(BUILD)/early_icu.log; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)/icu $(BUILD)/icu_pair
+
+FORCE:

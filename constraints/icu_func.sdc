@@ -1,0 +1,137 @@
+# ============================================================================
+# icu_func.sdc  Functional mode constraints of the ICU macro
+# ============================================================================
+
+# Times in ps, capacitances in fF
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name fab_clk  -period 2000 [get_ports fab_clk]
+
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -setup 60 [get_clocks fab_clk]
+set_clock_uncertainty -hold   8 [get_clocks {core_clk fab_clk}]
+
+# ============================================================================
+# Variation
+# ============================================================================
+
+# cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their delays get 10% either
+# way and their setup checks 10% more.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Functional mode holds both scan controls low: scan flops take D, clock
+# gates follow their enables, reset synchronizers drive the logic.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Loads and drivers
+# ============================================================================
+
+# port groups
+set west_inputs   [get_ports {force_in_valid force_in_data[*] pos_out_ready}]
+set west_outputs  [get_ports {force_in_ready pos_out_valid pos_out_data[*]}]
+set south_inputs  [get_ports {ring_in_valid ring_in_data[*] red_in_valid red_in_data[*]}]
+set north_outputs [get_ports {ring_out_valid ring_out_data[*] red_out_valid red_out_data[*]}]
+set ahb_inputs    [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs   [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set reset_inputs  [get_ports {core_rst_n fab_rst_n net_rst_n}]
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set fab_scan_in   [get_ports {scan_in[15]}]
+set fab_scan_out  [get_ports {scan_out[15]}]
+
+# A north pin drives the neighbour's south edge register across the shared
+# edge, so its load is one register input and a few um of wire.
+set_load 2 $north_outputs
+set_load 4 [concat $west_outputs $ahb_outputs $core_scan_out $fab_scan_out]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $south_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $west_inputs $ahb_inputs $reset_inputs $core_scan_in $fab_scan_in]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fab_clk scan_en scan_mode}]
+
+# ============================================================================
+# Core clock ports
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+# west edge streams
+set_input_delay  {*}$core_outside -max 530 $west_inputs
+set_input_delay  {*}$core_outside -min 0   $west_inputs
+set_output_delay {*}$core_outside -max 530 $west_outputs
+set_output_delay {*}$core_outside -min 0   $west_outputs
+
+# The south pins' earliest arrival is the neighbour's north register at its
+# fastest clock-to-output (22.9 ps, SDFHx1 at FF), less 5% OCV on its clock
+# tree at the 350 ps insertion bound (17.5 ps), less 10 ps between the edge
+# branch and the mean arrival, less 25 ps of core_clk skew between the clock
+# ports of neighbouring copies: -29.6 ps, taken as -30 ps.
+set_input_delay  {*}$core_outside -max 410 $south_inputs
+set_input_delay  {*}$core_outside -min -30 $south_inputs
+
+# north edge
+set_output_delay {*}$core_outside -max 410 $north_outputs
+set_output_delay {*}$core_outside -min 0   $north_outputs
+
+# core scan chains
+set_input_delay  {*}$core_outside -max 350 $core_scan_in
+set_input_delay  {*}$core_outside -min 0   $core_scan_in
+set_output_delay {*}$core_outside -max 350 $core_scan_out
+set_output_delay {*}$core_outside -min 0   $core_scan_out
+
+# ============================================================================
+# Fabric clock ports
+# ============================================================================
+
+set fab_outside [at_mean_arrival fab_clk]
+
+# AHB-Lite and interrupt
+set_input_delay  {*}$fab_outside -max 1000 $ahb_inputs
+set_input_delay  {*}$fab_outside -min 0    $ahb_inputs
+set_output_delay {*}$fab_outside -max 1000 $ahb_outputs
+set_output_delay {*}$fab_outside -min 0    $ahb_outputs
+
+# fabric scan chain
+set_input_delay  {*}$fab_outside -max 600 $fab_scan_in
+set_input_delay  {*}$fab_outside -min 0   $fab_scan_in
+set_output_delay {*}$fab_outside -max 600 $fab_scan_out
+set_output_delay {*}$fab_outside -min 0   $fab_scan_out
+
+# ============================================================================
+# Crossings and asynchronous inputs
+# ============================================================================
+
+# Handshake data is held stable until the two-flop synchronizer of the
+# other clock has passed its request, so one core period bounds the skew
+# between data and request. Hold is meaningless between unrelated clocks.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+
+# The resets are asynchronous and enter reset synchronizers only, which
+# sample both edges as data. The clock at the port only starts their
+# paths, the bound replaces the period, and hold has no meaning there.
+set_input_delay -clock core_clk 0 [get_ports {core_rst_n net_rst_n}]
+set_input_delay -clock fab_clk  0 [get_ports fab_rst_n]
+set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

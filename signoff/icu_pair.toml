@@ -1,0 +1,118 @@
+# ============================================================================
+# icu_pair.toml  Sign-off configuration of two abutted ICUs
+# ============================================================================
+
+include = "signoff/icu_pair.limits.toml"
+design  = "designs/icu_pair.json"
+patience = 3
+
+[files]
+synth = "build/icu_pair/synth.v"
+def   = "build/icu_pair/final.def"
+gds   = "build/icu_pair/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/icu_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/icu_pair_shift.sdc"]
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+# Drivers and loads of the specification, as at a single copy
+[[timing.port]]
+name   = "c0_ring_in_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "c0_red_in_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "c1_ring_out_*"
+load_ff = 2
+
+[[timing.port]]
+name    = "c1_red_out_*"
+load_ff = 2
+
+# Scan ports in functional mode: 30% of the period of their chain's clock
+[[timing.port]]
+name      = "c*_scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+
+[[timing.port]]
+name      = "c*_scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.35]
+
+# Shift mode keeps the functional budgets at the functional ports and gives
+# the scan ports and scan_en 30% of the shift period.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The hardened ICU; its views come from the ICU flow
+[[macro]]
+name = "icu"
+lef  = "build/icu/views/icu.lef"
+gds  = "build/icu/final.gds"
+lib  = { slow = "build/icu/views/icu_SS.lib", typical = "build/icu/views/icu_TT.lib", fast = "build/icu/views/icu_FF.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/models/fakeram7_64x28.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { c0_scan_en = 0, c1_scan_en = 0 }
+ports  = ["c*_scan_in*", "c*_scan_out*"]
+stage  = "layout"
+reason = "each copy's scan flops are swapped in and stitched by location in the ICU flow; the RTL ties scan_out low"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["c*_core_rst_n", "c*_fab_rst_n", "c*_net_rst_n"]
+modes  = ["func"]
+reason = "outside pins, each synchronized into every clock that uses it by two plain flops in each copy"
+
+[[crossing]]
+scheme = "other"
+from   = ["c*_core_rst_n", "c*_fab_rst_n", "c*_net_rst_n"]
+modes  = ["shift"]
+reason = "shift mode bypasses the reset synchronizers; the tester holds the resets while it shifts"

@@ -16,9 +16,11 @@ then fixed. A second review of the fixed plan found six more cases. This
 document keeps the result, with the test or run that covers each finding.
 
 The bench runs named below are those of the top-level testbench of ``icu``
-and ``icu_pair``. A run marked planned does not exist yet. The timing items
-are covered by the flat timing of ``icu_pair`` at SS, TT and FF and by the
-sign-off runs of ``icu`` and ``icu_pair``, none of which has been run yet.
+(workload, registers, resets, stream, shake, arith, chain, scan) and the run
+pair of the ``icu_pair`` bench. All of them pass. The timing items are to be
+covered by the flat timing of ``icu_pair`` at SS, TT and FF and by the
+sign-off runs of ``icu`` and ``icu_pair``. These have not been run yet, so
+an item marked not yet run is open.
 
 
 2. Findings of the first review
@@ -43,8 +45,8 @@ The findings of the first review are listed below.
      - High
      - The energy is summed in phase 3 over the constrained half-step
        velocities, and the host takes the mean of two successive sums.
-     - workload (planned), comparing the energy with the model in each step.
-       shake (planned), a rigid pair under an axial force.
+     - workload, comparing the energy with the model in each step.
+       shake, a rigid pair under an axial force.
    * - R2
      - A core reset of one copy cleared its ring stages and chain registers.
        Ring words for the copies above were lost, since the ring has no
@@ -54,8 +56,8 @@ The findings of the first review are listed below.
        copy in core reset or not stepping passes the chain word on, words
        carry the count of contributing copies, and the end of a step does not
        wait for the chain.
-     - resets (planned), ``core_rst_n`` alone in mid ring and chain traffic.
-       chain (planned), ``icu_pair`` with one copy's core in reset.
+     - resets, ``core_rst_n`` alone in mid ring and chain traffic.
+       chain, ``icu_pair`` with one copy's core in reset.
    * - R3
      - A fabric reset alone cleared a command's data while its request was
        still crossing, so the core took a parameter set of zeros. A core
@@ -65,7 +67,7 @@ The findings of the first review are listed below.
        crossing stay in reset until both domains are out, the data registers
        of a crossing have no reset, the core's reset shows in the status, and
        accesses that need the core during its reset are answered with ERROR.
-     - resets (planned), each reset alone in the middle of a crossing, with an
+     - resets, each reset alone in the middle of a crossing, with an
        access in the first cycle after the release.
    * - R4
      - With one TOPO word per bond, 512 atoms in XH3 groups needed 384 words
@@ -75,8 +77,8 @@ The findings of the first review are listed below.
      - One TOPO entry for each water or hydrogen-bond group of one to three
        hydrogens. The lane interleaves the groups of a batch round robin and
        keeps the order within each group.
-     - workload (planned), topology in plain group order within 3,300 cycles.
-       shake (planned), a capacity case of 128 XH3 groups.
+     - workload, topology in plain group order within 3,300 cycles.
+       shake, a capacity case of 128 XH3 groups.
    * - R5
      - The north ring register of one copy and the south ring register of the
        copy above share no clock path. 5% OCV on two trees of about 300 ps
@@ -87,7 +89,7 @@ The findings of the first review are listed below.
        neighbour's earliest launch, so the flow of ``icu`` repairs the hold,
        and the south strip keeps room for hold buffers.
      - Flat timing of ``icu_pair`` across the shared edge at SS, TT and FF.
-       Sign-off of ``icu_pair``.
+       Sign-off of ``icu_pair``. Not yet run.
    * - R6
      - The lane corrected along the new bond vector, because no memory held
        the old positions, so the result was not SHAKE and could not match a
@@ -96,14 +98,14 @@ The findings of the first review are listed below.
      - Old positions are recovered at batch load as x' less the rounded
        drift, and the old bond vectors are kept beside the scratch file and
        used for the corrections.
-     - workload (planned), bit-exact against the model. shake (planned), a
+     - workload, bit-exact against the model. shake, a
        bond that rotates 0.05 rad in one step.
    * - R7
      - The first step of a run applied an extra half kick to the loaded
        on-step velocities.
      - Medium
      - A first-step bit in the step parameters drops the closing half kick.
-     - workload (planned), starting from loaded velocities and comparing the
+     - workload, starting from loaded velocities and comparing the
        first two steps with the model.
    * - R8
      - A window write followed at once by START could reach the core after
@@ -114,7 +116,7 @@ The findings of the first review are listed below.
      - Window commands, parameter writes and START cross in order on one
        path. The write of START sets busy and clears done in the fabric
        domain.
-     - regs (planned), the last memory word and START written back to back,
+     - registers, the last memory word and START written back to back,
        and a status read in the cycle after START.
    * - R9
      - A core reset after force word 200 left words 201 to 511 on the stream,
@@ -123,7 +125,7 @@ The findings of the first review are listed below.
      - Force and position words carry the atom index and a step parity bit.
        A force word that does not match the expected atom is dropped and
        counted.
-     - resets (planned), a core reset in the middle of the force stream, with
+     - resets, a core reset in the middle of the force stream, with
        the next step checked against the model.
    * - R10
      - Atom a lives in bank a[0]. An even read-to-write distance in the kick
@@ -134,7 +136,7 @@ The findings of the first review are listed below.
        issue only in even cycles and odd atoms only in odd cycles, because a
        read that slips at each conflict moved the conflict to every later
        write.
-     - stream (planned), one-cycle gaps in ``force_in``, with the step cycles
+     - stream, one-cycle gaps in ``force_in``, with the step cycles
        reported with and without gaps.
    * - R11
      - With two lanes, two bonds that share a heavy atom and issue in the
@@ -142,15 +144,18 @@ The findings of the first review are listed below.
      - Medium
      - The atoms of lane 1 are compared with those of lane 0 in the same
        cycle, and lane 1 is held on a match.
-     - shake (planned) on a build with two lanes, outside sign-off, which
-       runs the chosen lane count.
+     - The SHAKE/RATTLE unit bench, outside sign-off, runs the hazard cases
+       on builds with one and with two lanes, with and without grant stalls.
+       The signed-off bench runs the chosen lane count.
    * - R12
      - The first floorplan's bands put about 31,500 cells in the east at
        about 81% local density while the west stood at 29%.
      - Medium
      - Band widths follow each band's synthesized cell area at about 55%.
        SETTLE moves west of the spine if the east centre passes 60%.
-     - Density map and floorplan check at the first placement (planned).
+     - Density map and floorplan check of the first placement at 850 MHz
+       (make targets ``place`` and ``check_floorplan``). No 26.5 um slice of
+       the die passes 58.3%, so SETTLE stays east of the spine.
 
 
 3. Cases of the second review
@@ -181,7 +186,7 @@ The second review found the cases below in the fixed plan.
        registers use the synchronized reset synchronously, and the core's
        reset and the chain's pass-through choice come from one synchronized
        signal.
-     - resets (planned), each reset alone in mid traffic. Sign-off of
+     - resets, each reset alone in mid traffic. Sign-off of
        ``icu``, whose timing covers the synchronized resets as ordinary paths
        and whose crossing check finds the reset pins only at a synchronizer's
        first stage.
@@ -197,7 +202,7 @@ The second review found the cases below in the fixed plan.
        south pins' minimum input delay. The timing of ``icu_pair`` applies it
        in both directions.
      - Flat timing of ``icu_pair`` at SS, TT and FF with the skew applied
-       both ways. Sign-off of ``icu_pair``.
+       both ways. Sign-off of ``icu_pair``. Not yet run.
    * - S3
      - After copy 1 of two was reset and repeated step 7, the word of step 7
        from copy 0 had already passed. Copy 0's word of step 8 then met copy
@@ -209,7 +214,7 @@ The second review found the cases below in the fixed plan.
        combined, an arriving word with a newer tag discards the stale total
        and waits for the copy's step with that tag, and a word of a step the
        copy takes no part in passes unchanged.
-     - chain (planned), ``icu_pair`` with copy 1's core reset during a step
+     - chain, ``icu_pair`` with copy 1's core reset during a step
        and the next steps checked against the model's chain combine.
    * - S4
      - The core was reset during kick and drift after atoms 0 to 199 had been
@@ -220,7 +225,7 @@ The second review found the cases below in the fixed plan.
      - A step ended by a core reset is reported as aborted, not as done, and
        sets STALE. START is answered with ERROR until the host has reloaded
        positions and velocities and written RELOADED.
-     - resets (planned), a core reset in phase 1, with ABORTED checked and
+     - resets, a core reset in phase 1, with ABORTED checked and
        the reloaded step compared with the model.
    * - S5
      - A fabric reset alone during a step cleared busy while the core ran on,
@@ -231,7 +236,7 @@ The second review found the cases below in the fixed plan.
      - After either reset the command path is brought up again. Busy reads 1
        and START is refused until the core has reported its run state, and a
        step ended by a core reset clears busy and sets ABORTED.
-     - resets (planned), each reset alone during a step, with STATUS read
+     - resets, each reset alone during a step, with STATUS read
        until the next step has run.
    * - S6
      - An address phase that another slave's ready accepted while the
@@ -242,7 +247,7 @@ The second review found the cases below in the fixed plan.
      - An address phase accepted during the reset, and a transfer whose data
        phase meets it, are held with ``ahb_hreadyout`` low and answered with
        ERROR once the reset has ended.
-     - resets (planned), with ``ahb_hready`` driven apart from
+     - resets, with ``ahb_hready`` driven apart from
        ``ahb_hreadyout`` during and just after a fabric reset.
 
 

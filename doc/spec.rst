@@ -521,7 +521,12 @@ limit of 3,300 cycles, a margin of 265 cycles or 8%. Each cycle added to the
 iteration costs 48 cycles of the step, so the margin covers about five. A
 second lane shortens the step by only about 3%, because the bonds of a group
 depend on one another. The testbench measures the step at the stated load
-with force words offered each cycle.
+with force words offered each cycle. Its workload run gives 3,158 cycles for
+the largest of four steps (53 SHAKE iterations against the 48 of the stated
+load), counted from the end of the START transfer to ``irq`` and so
+including both crossings, against the limit of 3,300. The built units take
+ATOM_COUNT + 15 cycles for kick and drift and ATOM_COUNT + 9 for stream out,
+7 cycles more than the allowances above.
 
 
 ========================
@@ -559,26 +564,41 @@ absorbed by pipelining.
 12. Size
 ========
 
-The cell count is estimated by unit below. The estimate is corrected at the
-first synthesis, where CONSTRAINT_LANES is set to 1 or 2 to come nearest the
-specification's size of about 50,000 cells.
+The cell count was estimated by unit before the RTL was written and is
+compared below with the first synthesis of the whole macro at 1.176 ns (the
+make target ``synth``, 132,399 cells, 30,226 of them registers, 20,298 um^2
+of cells). CONSTRAINT_LANES is 1, the setting nearest the specification's
+size of about 50,000 cells, because the build is already above it with one
+lane. A second lane adds about 22,000 cells to the SHAKE/RATTLE engine.
 
-================ ============================================ ========== =====================
+================ ============================================ ========== ============
 Unit             Contents                                     Estimate   Synthesized
-================ ============================================ ========== =====================
-Integrator       Three-component kick and drift               10,000     not yet synthesized
-SETTLE           Pipeline and reciprocal square root          14,000     not yet synthesized
-SHAKE/RATTLE     One lane, scratch file, old bond vectors     18,000     not yet synthesized
-Datapath         Reduction, stream controller, bank arbiter,  4,500      not yet synthesized
+================ ============================================ ========== ============
+Integrator       Three-component kick and drift               10,000     21,231
+SETTLE           Pipeline and reciprocal square root          14,000     57,381
+SHAKE/RATTLE     One lane, scratch file, old bond vectors     18,000     31,404
+Datapath         Reduction, stream controller, bank arbiter,  4,500      11,131
                  memory wrappers
-Ring and chain   Two ring stages, chain edge registers        1,500      not yet synthesized
-Register block   AHB-Lite registers, synchronizers            3,500      not yet synthesized
-Total                                                         51,500     not yet synthesized
-================ ============================================ ========== =====================
+Ring and chain   Two ring stages, chain edge registers        1,500      775
+Register block   AHB-Lite registers, synchronizers,           3,500      8,780
+                 step controller, crossings
+Top level        Port buffers and ties                        none       1,697
+Total                                                         51,500     132,399
+================ ============================================ ========== ============
 
-At about 0.13 um^2 a cell the estimate is 6,700 um^2 of cells, about as much
-as the six macros.
-
+The chain edge registers are counted with the reduction unit. The three
+constraint units set the size. SETTLE takes one water every eight cycles,
+and a water needs about 121 products, so at least 16 multipliers of 18 to 23
+bits run in parallel, and about 12,000 registers hold the waters in flight
+through a 103-cycle pipeline. Narrowing the frame and return products to 18
+bits, as far as the SETTLE accuracy of 3 displacement LSB allows, took the
+unit from 71,100 to 62,600 cells alone. The SHAKE/RATTLE lane issues one bond
+a cycle with 24-bit operands, which needs twelve 24 x 12 products, and its
+scratch file has four 96-bit read ports. Sharing the lane's multipliers with
+the batch load and store took the engine from 39,200 to 33,700 cells alone.
+The integrator forms nine 32 x 24 or 32 x 16 products an atom. The
+specification's locked size limit of 100,000 cells allows 150,000 synthesized
+cells, and the build stays below it.
 
 =============
 13. Floorplan
@@ -593,7 +613,9 @@ core area is (6,700 + 6,408) / 0.53 = 24,730 um^2, which gives a core of
 about 222 x 111 um. The height is rounded to an even number of 0.27 um rows,
 412 rows or 111.24 um, so that the north and south edges carry the same rail
 and abut cleanly. The outline is set from the synthesized cell area and fixed
-at RTL freeze. It is not yet set.
+at RTL freeze. At the first synthesis the cell area of 20,298 um^2 and the
+macro area of 6,408 um^2 give a die of 320.76 x 160.38 um with a core of 590
+rows, at 52.9% utilization. The RTL is not yet frozen.
 
 13.2 Bands
 ==========

@@ -325,7 +325,7 @@ GROUP           [24:16]  GROUP_COUNT   0          Number of group entries, 0 to 
 KCn             [23:0]   KC            0          Kick coefficient of atom type n
 HALF_MASSn      [15:0]   HALF_MASS     0          Half mass of atom type n, amu times 2^8
 SETTLE_Pn       [31:0]   SETTLE_P      0          SETTLE parameter n, as the ICU Specification,
-                                                  section SETTLE, defines it
+                                                  section 6, defines it
 =============== ======== ============= ========== ===================================================
 
 2.5 Window

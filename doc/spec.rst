@@ -256,8 +256,8 @@ constraint and x_new the position after it, per component::
     v_new = sat(v' + sat(rnd(sat(x_new - x', 24) * INV_DT, 8), 32), 32)
 
 The bond arithmetic of SHAKE/RATTLE, from the residual to the corrections
-along the old bond vector, is defined in section SHAKE/RATTLE Engine, and the
-arithmetic of a water in section SETTLE.
+along the old bond vector, is defined in section 5, and the
+arithmetic of a water in section 6.
 
 4.5 Kinetic energy
 ==================
@@ -353,7 +353,7 @@ Bits         Water (kind 2'b01)               Group (kind 2'b10)
 Kinds 2'b00 and 2'b11 are unused. The host places the waters at WATER_BASE and
 the groups at GROUP_BASE. A batch is the run of groups up to and including
 one with the batch end mark, and holds at most 16 atoms and 12 bonds. Section
-SHAKE/RATTLE Engine gives the further cases that end a batch. Waters and
+5 gives the further cases that end a batch. Waters and
 groups share no atoms.
 
 Each entry covers at least two atoms, so any 512-atom region fits the 256
@@ -370,8 +370,8 @@ kind of bond.
 Bits       Field  Meaning
 ========== ====== ====================================================
 [27:12]    D0SQ   Squared reference length, unsigned, LSB 2^-21 nm^2
-[11:0]     G      Reduced-mass factor, unsigned, scaled as section
-                  SHAKE/RATTLE Engine gives
+[11:0]     G      Reduced-mass factor, unsigned, scaled as section 5
+                  gives
 ========== ====== ====================================================
 
 8.4 Access
@@ -486,7 +486,7 @@ the corrected value, ten cycles after the writer's issue. The 12 bonds of an
 iteration therefore issue in cycles 0 to 3, 10 to 13 and 20 to 23, and the
 first bond of the next iteration issues at cycle 30, ten cycles after the
 last bond of its group. The cycles of one batch follow from the lane's
-figures in section SHAKE/RATTLE Engine, as given below.
+figures in section 5, as given below.
 
 ========= ============================================================ ========
 Item      Work                                                         Cycles
@@ -496,7 +496,7 @@ Iterate   Five iterations of 30 cycles, and the sixth to the issue of  174
           its last bond (24)
 Drain     The last bond through the lane                               12
 Store     16 atoms read again, corrected and written                   23
-Batch     As section SHAKE/RATTLE Engine gives it                      235
+Batch     As section 5 gives it                      235
 ========= ============================================================ ========
 
 The parts add up to 233 cycles, and the batch figure of 235 is used below.

@@ -2,11 +2,12 @@
 .. settle.rst  Specification of the SETTLE unit
 .. ============================================================================
 
-SETTLE unit
-===========
+==============
+6. SETTLE Unit
+==============
 
-1 Function
-----------
+6.1 Function
+============
 
 The SETTLE unit constrains every rigid three-site water of a step in closed
 form. For each water it takes the positions after the drift (x') and the
@@ -23,7 +24,7 @@ Journal of Computational Chemistry, 1992). The unit follows the paper's
 construction of the primed coordinate system, the canonical triangle about the
 centre of mass with the distances ra, rb and rc, and the three angles phi, psi
 and theta, as set out in the paper's appendix. The unit computes the paper's
-solution in fixed point. Section 4 defines every step bit for bit, and the
+solution in fixed point. Section 6.4 defines every step bit for bit, and the
 reference model model/settle.py computes the same integers.
 
 The solution differs from the paper's text in three points. The frame and the
@@ -33,8 +34,8 @@ the only direction in which the constraint forces act. The angle theta is
 formed from the numerators of its sine and cosine and one reciprocal square
 root, so that no separate cosine of theta is taken.
 
-2 Number formats
-----------------
+6.2 Number formats
+==================
 
 Positions, velocities, displacements, rnd and sat are those of the
 specification's number formats. All other quantities of the unit are signed
@@ -63,8 +64,8 @@ The root unit returns four further quantities. RZ is 1/abs(Z) with scale
 2^-14 nm^-2 and E2 is 1/r^2 with scale 2^-8 nm^-4. E2 is 22 bits wide, and RZ,
 RX and E are 21 bits wide. All four are non-negative.
 
-3 Parameter registers
----------------------
+6.3 Parameter registers
+=======================
 
 The host computes six parameters from the bond lengths d_OH and d_HH in nm
 and the masses m_O and m_H in amu, with rc = d_HH / 2, h = sqrt(d_OH^2 - rc^2),
@@ -93,8 +94,8 @@ Every field must lie below 2^22, which holds for any water with ra above
 any masses, because m_H / (m_O + 2 m_H) is below one half. The function
 settle_params of model/settle.py computes the six words.
 
-4 Solution of one water
------------------------
+6.4 Solution of one water
+=========================
 
 Indices k run over x, y and z. cross(a, b, n, w) is the vector with
 components sat(rnd(a[i] b[j] - a[j] b[i], n), w) for (k, i, j) in (x, y, z),
@@ -102,10 +103,10 @@ components sat(rnd(a[i] b[j] - a[j] b[i], n), w) for (k, i, j) in (x, y, z),
 project(e, v) is sat(rnd(e[x] v[x] + e[y] v[y] + e[z] v[z], 15), 22). Every sum of products is formed exactly before it is rounded. Where a
 product is negated, the rounding applies to the negated value, which gives
 the same result as negating the rounded value. root is the function of
-section 5.
+section 6.5.
 
-4.1 Old positions and vectors
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+6.4.1 Old positions and vectors
+-------------------------------
 
 The old position of each atom is recovered exactly as the integrator's drift
 would be undone, and the four vectors are displacements relative to the
@@ -118,8 +119,8 @@ oxygen, narrowed to W::
     c1[k] = sat(disp(x'_H2[k] - x'_O[k]), 20)
     s[k]  = sat(b1[k] + c1[k], 20)
 
-4.2 Frame
-~~~~~~~~~
+6.4.2 Frame
+-----------
 
 Z is the normal of the old water. X lies in the old plane at right angles to
 the centre-of-mass position of the new oxygen, and Y completes the frame::
@@ -132,8 +133,8 @@ the centre-of-mass position of the new oxygen, and Y completes the frame::
     Xn[k] = sat(rnd(X[k] * RX, 19), 18)
     Yn = cross(Zn, Xn, 17, 18)
 
-4.3 Coordinates in the frame
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+6.4.3 Coordinates in the frame
+------------------------------
 
 The old vectors need only their in-plane coordinates. The new vectors are
 taken to the centre of mass with the weight WH::
@@ -146,8 +147,8 @@ taken to the centre of mass with the weight WH::
     b1d[k] = sat(pb1[k] + a1[k], 22)
     c1d[k] = sat(pc1[k] + a1[k], 22)
 
-4.4 Tilt angles
-~~~~~~~~~~~~~~~
+6.4.4 Tilt angles
+-----------------
 
 The angle phi tilts the oxygen out of the old plane and psi tilts the H-H
 line::
@@ -163,8 +164,8 @@ line::
     tpsi  = max(0, 2^20 - spsi2)
     cpsi  = root(tpsi, SQRT, 10, 22)
 
-4.5 Canonical positions
-~~~~~~~~~~~~~~~~~~~~~~~
+6.4.5 Canonical positions
+-------------------------
 
 The triangle placed with these two angles, before the turn theta about Z, has
 the following in-plane coordinates (the hydrogen H2 has x = -xb2)::
@@ -177,8 +178,8 @@ the following in-plane coordinates (the hydrogen H2 has x = -xb2)::
     yb2 = sat(t1 - t2, 22)
     yc2 = sat(t1 + t2, 22)
 
-4.6 Turn in the plane
-~~~~~~~~~~~~~~~~~~~~~
+6.4.6 Turn in the plane
+-----------------------
 
 The turn theta makes the constraint forces along the old bonds exert no
 torque about Z. The differences xb0 - xc0 and yc0 - yb0 are exact 23-bit
@@ -197,8 +198,8 @@ values::
     cth = sat(rnd(CN * E2, 19), 22)
     sth = sat(rnd(SN * E2, 19), 22)
 
-4.7 Corrections
-~~~~~~~~~~~~~~~
+6.4.7 Corrections
+-----------------
 
 The turned positions are compared with the new positions in the frame. The z
 coordinates are unchanged by construction, so the corrections lie in the old
@@ -215,8 +216,8 @@ plane and are taken back with Xn and Yn alone::
     kH2 = (sat(xc3 - c1d[x], 18), sat(yc3 - c1d[y], 18))
     D_atom[k] = sat(rnd(Xn[k] * k_atom[0] + Yn[k] * k_atom[1], 19), 18)
 
-4.8 Write-back
-~~~~~~~~~~~~~~
+6.4.8 Write-back
+----------------
 
 Each of the three atoms receives its correction D and the matching velocity
 correction of the specification's constrained-atom formula, with x' the
@@ -228,11 +229,11 @@ position before and x_new the position after the constraint::
 The position tag [127:96] and the velocity spare bits [127:96] are written
 back as read.
 
-5 Root unit
------------
+6.5 Root unit
+=============
 
-5.1 Definition
-~~~~~~~~~~~~~~
+6.5.1 Definition
+----------------
 
 root(x, mode, scale, width) takes a non-negative integer x below 2^44 and
 returns 2^scale / sqrt(x) for mode RSQRT or 2^scale * sqrt(x) for mode SQRT,
@@ -257,8 +258,8 @@ step::
 The constant 24 in T is 1.5 * 2^-20 in the scale of H. It moves the one-sided
 error of the Newton step to the middle of its range.
 
-5.2 Seed table
-~~~~~~~~~~~~~~
+6.5.2 Seed table
+----------------
 
 Entry i covers the mantissas m = M / 2^24 in [lo, hi), with lo = i / 512 and
 hi = (i + 1) / 512 for i of 256 and above, and lo = (i + 256) / 1024 and
@@ -271,8 +272,8 @@ The 512 entries are 13-bit fractions from 8176 (entry 0) down to 4
 (entry 511). The file rtl/settle_rsqrt_table.sv is generated from this
 definition by model/gen_rsqrt_table.py, which the model also uses.
 
-5.3 Uses and accuracy
-~~~~~~~~~~~~~~~~~~~~~
+6.5.3 Uses and accuracy
+-----------------------
 
 The unit takes seven inputs for each water under the five uses listed in
 the following table. The code is the value of the unit's use input.
@@ -296,8 +297,8 @@ Both bounds are below 2^-20. The final rounding to the use's scale adds at
 most half an LSB of the result. For a water the results lie between about
 2^19.5 and 2^22, so the total relative error stays below about 1.6 * 2^-20.
 
-5.4 Corners
-~~~~~~~~~~~
+6.5.4 Corners
+-------------
 
 The behaviour at the edges of the input range is listed in the following
 table, in the units of the result.
@@ -322,11 +323,11 @@ Result above the width       Saturated to 2^width - 1, for example RSQRT of a
                              near-zero Z or r2
 ===========================  ==========================================================
 
-6 Operation
------------
+6.6 Operation
+=============
 
-6.1 Ports
-~~~~~~~~~
+6.6.1 Ports
+-----------
 
 The unit has the port list of the specification's unit contract. The ports
 that are particular to SETTLE are listed in the following table.
@@ -340,7 +341,7 @@ water_base[7:0]     in    First TOPO entry of the waters
 water_count[8:0]    in    Number of TOPO entries to walk, 0 to 256
 dt_q[15:0]          in    DT_Q, for the old positions
 inv_dt[23:0]        in    INV_DT, for the velocity corrections
-settle_param        in    SETTLE_P0 to SETTLE_P5, section 3
+settle_param        in    SETTLE_P0 to SETTLE_P5, section 6.3
 ``t_*``             both  TOPO read channel, shared with SHAKE, which has priority
 ``bank_rd_*``       both  Atom read channel, SHAKE has priority
 ``bank_wr_*``       both  Atom write channel, SHAKE has priority
@@ -349,14 +350,14 @@ scan_en             in    Test enable of the unit's clock gates
 
 The parameter inputs must stay stable from start until done.
 
-6.2 Step sequence
-~~~~~~~~~~~~~~~~~
+6.6.2 Step sequence
+-------------------
 
 After start the unit reads the TOPO entries water_base + i (modulo 256) for i
 from 0 to water_count - 1 in order. An entry whose kind field [63:62] is not
 2'b01 is skipped without any atom access. For every water entry it reads O,
 H1 and H2 ([8:0], [17:9], [26:18]) in that order, solves the water by
-section 4 and later reads the three atoms again and writes them, again in the
+section 6.4 and later reads the three atoms again and writes them, again in the
 order O, H1, H2. Each write carries both words (bank_wr_mask 2'b11). Waters
 are written in TOPO order. done is a one-cycle pulse two cycles after the
 last write is granted, or two cycles after start when water_count is 0.
@@ -367,8 +368,8 @@ The result does not depend on grant timing, because the second read of an
 atom returns the value of the first as long as no other user writes the
 water's atoms during the step.
 
-6.3 Channel behaviour
-~~~~~~~~~~~~~~~~~~~~~
+6.6.3 Channel behaviour
+-----------------------
 
 The unit holds a refused request, with the same address, until it is
 granted. Grants may stay low for any number of cycles. Read data must
@@ -378,8 +379,8 @@ TOPO entries are outstanding or queued at a time. At most four atoms are
 between a granted second read and their write, and at most two waters are
 between their first read and the datapath.
 
-6.4 Throughput and stalls
-~~~~~~~~~~~~~~~~~~~~~~~~~
+6.6.4 Throughput and stalls
+---------------------------
 
 With grants high the datapath accepts one water every eight cycles. A water
 spends 103 cycles in the datapath, and a step of n waters takes about
@@ -389,28 +390,28 @@ datapath. A denied second read or write delays the write-back, and when the
 write-back still holds the previous water at the hand-over cycle, the whole
 datapath stops until it is free. Stopping changes no result.
 
-6.5 Reset and restart
-~~~~~~~~~~~~~~~~~~~~~
+6.6.5 Reset and restart
+-----------------------
 
 rst_n is the synchronized core reset and acts synchronously. A reset during a
 step abandons it, with no done and no further accesses. start also clears
 every queue and valid bit of the unit, so a step always begins from an empty
 pipeline.
 
-6.6 Restrictions
-~~~~~~~~~~~~~~~~
+6.6.6 Restrictions
+------------------
 
 No atom may belong to two waters, to a water and a hydrogen-bond group, or
 twice to one water. Atoms outside the walked waters are never accessed. Inputs
 that are not waters, such as coincident atoms or atoms far apart, give the
-defined integer results of section 4, which then do not satisfy the
+defined integer results of section 6.4, which then do not satisfy the
 constraints.
 
-7 Accuracy
-----------
+6.7 Accuracy
+============
 
-7.1 Widths
-~~~~~~~~~~
+6.7.1 Widths
+------------
 
 The frame axes are held as 18-bit V values. An axis scales every coordinate
 taken with it, so its rounding reaches the bond lengths directly. Half an LSB
@@ -437,8 +438,8 @@ most about 0.25 LSB. The angles, alpha, beta, gamma, the roots and the
 coordinates in the frame keep 22 bits, because they enter the turned
 positions with the full length of a bond.
 
-7.2 Results
-~~~~~~~~~~~
+6.7.2 Results
+-------------
 
 The model was run on 3,000 thermal waters of each of two water models, with
 dt = 2 fs (DT_Q = 33554, INV_DT = 128000). Each water started rigid at a
@@ -463,8 +464,8 @@ positions. The script tests/unit/settle/check_accuracy.py repeats the run and
 fails above 3.5 LSB. Every figure stays well below a relative error of 1e-4
 on a 0.1 nm bond, which is about 10 LSB.
 
-8 Implementation
-----------------
+6.8 Implementation
+==================
 
 The datapath is one modulo-scheduled pipeline with an initiation interval of
 eight cycles. A one-hot phase counter selects, in each of the eight cycles,
@@ -505,13 +506,13 @@ angle lanes account for about 11,900 cells, the other thirteen lanes for about
 16,500, the first read and the write-back for about 16,000, and the copies of
 intermediate values for most of the remaining registers.
 
-9 Verification
---------------
+6.9 Verification
+================
 
 The unit testbenches in tests/unit/settle compare the RTL with the model.
 make_cases.py writes 150 thermal waters, 10 waters with coincident, distant,
 collinear and near-limit positions and random non-water entries, and 15,505
-root-unit vectors covering the corners of section 5.4, every table edge and
+root-unit vectors covering the corners of section 6.5.4, every table edge and
 random inputs for every use. settle_rsqrt_tb checks the root unit alone, and
 settle_tb runs the whole unit with grants high and with grants held low for
 runs of up to 40 cycles. run.sh builds and runs both with Verilator.

@@ -2,9 +2,9 @@
 .. shake.rst  SHAKE/RATTLE engine specification
 .. ============================================================================
 
-=========================
-SHAKE/RATTLE Engine
-=========================
+======================
+5. SHAKE/RATTLE Engine
+======================
 
 The SHAKE/RATTLE engine (``shake_engine``) holds the bonds of hydrogen-bond
 groups at their reference lengths during phase 2 of a step. It works on
@@ -24,8 +24,8 @@ topology order (Gauss-Seidel). The hardware interleaves the groups of a batch
 and reaches the same result, because groups share no atoms.
 
 
-1. Ports
-========
+5.1 Ports
+=========
 
 All ports are synchronous to ``clk`` (``core_clk``). The parameter inputs
 are held stable by the step controller from ``start`` to ``done``. The ports
@@ -81,11 +81,11 @@ and the four request outputs (``t_req``, ``b_req``, ``bank_rd_req`` and
 ``bank_wr_req``) are 0. A ``start`` while the engine runs is ignored.
 
 
-2. Data in memory
-=================
+5.2 Data in memory
+==================
 
-2.1 Group entries
------------------
+5.2.1 Group entries
+-------------------
 
 The host places the hydrogen-bond groups in TOPO at ``group_base`` to
 ``group_base + group_count - 1``, with addresses taken modulo 256. Each entry
@@ -111,8 +111,8 @@ An entry whose kind is not 2'b10, or whose hydrogen count is 0, is skipped.
 It loads no atom, and its batch end mark has no effect. Fields of hydrogens
 beyond the count are not read.
 
-2.2 Batches
------------
+5.2.2 Batches
+-------------
 
 The entries are taken in address order. A batch is the run of groups up to
 and including the first group that carries the batch end mark. A batch also
@@ -128,8 +128,8 @@ k of the batch lies in entry k and the hydrogen of bond b in entry 15 - b.
 Because a batch holds at most 8 heavy atoms and 12 hydrogens, heavy atoms
 always lie in entries 0 to 7 and hydrogens in entries 4 to 15.
 
-2.3 Bond parameters
--------------------
+5.2.3 Bond parameters
+---------------------
 
 A BPAR word holds the reference length and the reduced-mass factor of a kind
 of bond. Its fields are given in the next table.
@@ -137,13 +137,13 @@ of bond. Its fields are given in the next table.
 ========== ============ ===================================================
 Bits       Field        Meaning
 ========== ============ ===================================================
-[11:0]     G            Reduced-mass factor, unsigned, see section 3.5
+[11:0]     G            Reduced-mass factor, unsigned, see section 5.3.5
 [27:12]    D0SQ         Square of the reference length, LSB 2^-21 nm^2
 ========== ============ ===================================================
 
 
-3. Arithmetic
-=============
+5.3 Arithmetic
+==============
 
 The functions ``rnd``, ``sat`` and ``disp`` and the number formats of
 positions, velocities and displacements are those of the ICU Specification,
@@ -151,8 +151,8 @@ section Arithmetic. All products are exact before rounding. Every intermediate
 result is held in the width stated, so no other rounding or wrap occurs. For
 an atom a, ``type(a)`` is bits [99:96] of its position word.
 
-3.1 Load
---------
+5.3.1 Load
+----------
 
 Every atom of the batch is read once. Its position word gives x' and its
 type, and its velocity word gives v'. The old position of each component c
@@ -169,8 +169,8 @@ The scratch entry of each atom starts at x', and the bond takes D0SQ and G
 from its BPAR word and the weights ``W_i = KC[type(i)]`` and
 ``W_j = KC[type(j)]``.
 
-3.2 Bond correction
--------------------
+5.3.2 Bond correction
+---------------------
 
 One correction of a bond reads the current scratch positions x_i and x_j and
 computes the following, in this order::
@@ -192,8 +192,8 @@ c_j are displacements (LSB 2^-20 nm) and lie within 23 bits signed, so they
 need no saturation. The heavy atom moves along +r_old and the hydrogen along
 -r_old.
 
-3.3 Iterations and convergence
-------------------------------
+5.3.3 Iterations and convergence
+--------------------------------
 
 One iteration corrects every bond of the batch once. The reference order is
 group by group in load order, and within a group X-H1, X-H2, X-H3. Each bond
@@ -207,8 +207,8 @@ iteration's corrections applied, or after the 16th iteration. A batch whose
 16th iteration does not converge ends unconverged. With TOL = 0 every batch
 runs 16 iterations and ends unconverged.
 
-3.4 Store
----------
+5.3.4 Store
+-----------
 
 At store every atom of the batch gets its corrected position x_new from the
 scratch file, and its velocity is corrected by the distance moved::
@@ -220,8 +220,8 @@ store. The position word is written as {tag, x_new} and the velocity word as
 {spare, v_new}, where tag and spare are bits [127:96] of the words as read.
 An atom that no bond moved is written with unchanged values.
 
-3.5 Host parameters
--------------------
+5.3.5 Host parameters
+---------------------
 
 The host derives D0SQ, G and TOL from the physical values. For a bond of
 length d0 in nm between a heavy atom of type t_i and a hydrogen of type t_j::
@@ -244,11 +244,11 @@ and the shortest bond of the region::
 A relative tolerance of 1e-4 with O-H bonds of 0.0957 nm gives TOL = 31.
 
 
-4. Operation
-============
+5.4 Operation
+=============
 
-4.1 Step
---------
+5.4.1 Step
+----------
 
 ``start`` clears ``iter_cap`` and ``iterations`` and starts reading the
 group entries. The engine then runs its batches one after the other. Each
@@ -257,8 +257,8 @@ batch the engine raises ``done`` for one cycle and goes idle. With no usable
 group entry in the region, ``done`` follows ``start`` after the entries have
 been read.
 
-4.2 Load
---------
+5.4.2 Load
+----------
 
 The engine reads the group entries ahead of use, up to four at a time, and
 keeps them for the following batch where they pass the end of the current
@@ -269,31 +269,31 @@ a bond when the old positions of both its atoms are known. The iterations
 start when every read of the batch has returned and every old bond vector and
 BPAR word is in place.
 
-4.3 Iterations and results
---------------------------
+5.4.3 Iterations and results
+----------------------------
 
 After the last iteration of a batch the engine gives one ``res_valid`` pulse
-with ``res_value`` equal to that iteration's residual (section 3.3), before
+with ``res_value`` equal to that iteration's residual (section 5.3.3), before
 the batch is stored. If the batch ended unconverged, ``iter_cap`` is set in
 the same cycle and stays set until the next ``start``. ``iterations`` counts
 every iteration of every batch since ``start`` and increases by one at the end
 of each iteration. All three are stable from ``done`` until the next
 ``start``.
 
-4.4 Store
----------
+5.4.4 Store
+-----------
 
 The store begins when every correction of the last iteration is in the
 scratch file. Every atom of the batch is read again, its velocity corrected
-(section 3.4) and both words written back with ``bank_wr_mask`` = 2'b11. The
+(section 5.3.4) and both words written back with ``bank_wr_mask`` = 2'b11. The
 next batch is loaded after the last write of the store is granted.
 
 
-5. Bond lane
-============
+5.5 Bond lane
+=============
 
-5.1 Issue order
----------------
+5.5.1 Issue order
+-----------------
 
 The lane issues one bond per cycle at most. Within an iteration the bonds go
 in the issue order of the batch, which takes the first bond of every group in
@@ -304,10 +304,10 @@ four issue slots apart. Bonds of one group keep their order. The next
 iteration starts again at the first bond of the issue order.
 
 Because groups share no atoms, a bond sees the same positions in the issue
-order as in the reference order, and the results are those of section 3.
+order as in the reference order, and the results are those of section 5.3.
 
-5.2 Pipeline
-------------
+5.5.2 Pipeline
+--------------
 
 A bond passes the stages given in the next table. Stage n is entered n
 cycles after issue.
@@ -332,8 +332,8 @@ Stage  Work
 11     Scratch write, source of forwarding
 ====== =====================================================================
 
-5.3 Hazards and forwarding
---------------------------
+5.5.3 Hazards and forwarding
+----------------------------
 
 A bond whose atom is written by a bond in stages 1 to 9 waits in stage 0
 until that bond reaches stage 10. The two bonds are then issued ten cycles
@@ -344,8 +344,8 @@ read returns the same value as the stage-1 read, because no bond in flight
 writes the atoms of another bond in flight. The results therefore never
 depend on the timing of issue, stalls or bank grants.
 
-5.4 Iteration turnaround
-------------------------
+5.5.4 Iteration turnaround
+--------------------------
 
 The residual of a bond reaches the iteration's maximum in stage 6. The next
 iteration issues its first bond seven cycles after the last bond of the
@@ -355,11 +355,11 @@ issue to the next iteration's first scratch read is therefore 8 to 11
 cycles, within the specification's 13.
 
 
-6. Memory access
-================
+5.6 Memory access
+=================
 
-6.1 Requests
-------------
+5.6.1 Requests
+--------------
 
 Each of the three channels (atom read, TOPO read, BPAR read) and the atom
 write carries at most one request at a time. A request is held with its
@@ -368,8 +368,8 @@ data is taken in the cycle where the channel's valid is high, ``RD_LAT``
 cycles after the grant. The engine never depends on a grant arriving within
 a bounded time.
 
-6.2 Store retries
------------------
+5.6.2 Store retries
+-------------------
 
 The old position recovery of the load and the velocity correction of the
 store run in a pipeline of four register stages that stops while a write
@@ -378,15 +378,15 @@ stage 9 of the first lane, which carries no bond during load and store. At
 load each component of v' is split into its low 24 bits and its upper bits,
 each multiplied by DT_Q, and at store the distance moved is multiplied by
 the two 12-bit halves of INV_DT. The partial products are summed exactly
-before rounding, so the results are those of section 3. Read data that
+before rounding, so the results are those of section 5.3. Read data that
 returns while the pipeline is stopped is dropped, and the atom is read again
 later. No atom is written before its store read has been taken, and atoms of
 one batch are written in an order that depends on grants. Reads have no
 effect on the banks, so the data written is the same in every case.
 
 
-7. Cycle counts
-===============
+5.7 Cycle counts
+================
 
 The figures below hold with every grant given in the cycle of its request.
 A batch of four XH3 groups (16 atoms, 12 bonds) takes the cycles given in the
@@ -406,12 +406,12 @@ The first batch of a step takes five cycles more, for the first group entry.
 
 The stated load of eight such batches at six iterations therefore takes about
 1,880 cycles, and about 1,970 with 5% for bank conflicts. A typical batch of
-realistic groups converges in three iterations (section 10), which takes
+realistic groups converges in three iterations (section 5.10), which takes
 about 145 cycles.
 
 
-8. Two lanes
-============
+5.8 Two lanes
+=============
 
 With ``LANES`` = 2 the engine issues up to two bonds per cycle, the next two
 of the issue order. The second is held when one of its atoms is an atom of
@@ -423,8 +423,8 @@ stage-11 registers of both lanes. The
 results are the same as with one lane.
 
 
-9. Host rules
-=============
+5.9 Host rules
+==============
 
 Every atom of a group must be distinct, and no atom may appear in two groups
 of one step or in a water of the step. If an atom appears twice among the
@@ -432,8 +432,8 @@ groups of a step, its final position and velocity are unspecified, and the
 other atoms are unaffected.
 
 
-10. Convergence
-===============
+5.10 Convergence
+================
 
 Convergence was checked with the reference model on realistic groups (CH3,
 NH2 and OH with C-H 0.109 nm, N-H 0.101 nm and O-H 0.0957 nm, masses 1.008 to

@@ -6,6 +6,9 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 
+# A stage that fails leaves no checkpoint that a later call would take
+.DELETE_ON_ERROR:
+
 DESIGN       ?= icu
 BUILD        ?= build
 OUT          := $(BUILD)/$(DESIGN)
@@ -51,10 +54,18 @@ $(eval $(call stamp_rule,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call stamp_rule,global_place,flow/global_place.tcl tools/hooks/global_place.tcl $(FLOW_COMMON)))
 $(eval $(call stamp_rule,scan_stitch,flow/scan_stitch.tcl $(FLOW_COMMON)))
 $(eval $(call stamp_rule,detail_place,flow/detail_place.tcl tools/hooks/detail_place.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,cts,flow/cts.tcl tools/hooks/cts.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,repair,flow/repair.tcl tools/hooks/repair.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,global_route,flow/global_route.tcl tools/hooks/global_route.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,detail_route,flow/detail_route.tcl tools/hooks/detail_route.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,finish,flow/finish.tcl tools/hooks/finish.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,gds,flow/gds.py))
+$(eval $(call stamp_rule,clock_report,scripts/clock_report.tcl flow/settings.tcl $(SDC)))
 $(eval $(call stamp_rule,picture,flow/picture.tcl))
 $(eval $(call stamp_rule,equivalence,tools/equivalence.tcl))
 
 .PHONY: FORCE all tools synth floorplan grid scan global_place stitch place picture equivalence \
+        cts repair global_route detail_route finish gds layout clock_report signoff_icu picture_final \
         check_floorplan check_floorplan_bad early_icu early_icu_pair ci clean
 
 all: place
@@ -108,11 +119,64 @@ $(OUT)/scan_stitch.odb: $(OUT)/global_place.odb $(STAMPS)/scan_stitch.sha
 $(OUT)/placed.odb: $(OUT)/scan_stitch.odb $(STAMPS)/detail_place.sha
 	$(call stage,detail_place)
 
+# ============================================================================
+# Layout from the clock tree to GDS
+# ============================================================================
+
+cts:          $(OUT)/cts.odb
+repair:       $(OUT)/repaired.odb
+global_route: $(OUT)/global_route.odb
+detail_route: $(OUT)/routed.odb
+finish:       $(OUT)/final.odb
+gds:          $(OUT)/final.gds
+layout:       gds clock_report
+
+$(OUT)/cts.odb: $(OUT)/placed.odb $(STAMPS)/cts.sha
+	$(call stage,cts)
+
+$(OUT)/repaired.odb: $(OUT)/cts.odb $(STAMPS)/repair.sha
+	$(call stage,repair)
+
+$(OUT)/global_route.odb: $(OUT)/repaired.odb $(STAMPS)/global_route.sha
+	$(call stage,global_route)
+
+$(OUT)/routed.odb: $(OUT)/global_route.odb $(STAMPS)/detail_route.sha
+	$(call stage,detail_route)
+
+$(OUT)/final.odb: $(OUT)/routed.odb $(STAMPS)/finish.sha
+	$(call stage,finish)
+
+# The GDS merge runs in KLayout with the platform's layer map
+$(OUT)/final.gds: $(OUT)/final.odb $(STAMPS)/gds.sha
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(OUT)/final.def INPUTS_FILE=$(OUT)/gds_inputs.txt GDS_FILE=$@ \
+	    klayout -zz -r flow/gds.py > $(OUT)/gds.log 2>&1 || (tail -25 $(OUT)/gds.log; rm -f $@; exit 1)
+
+# Insertion delay and skew of the routed trees, one session a corner
+CLOCK_CORNERS := SS TT FF
+
+clock_report: $(foreach corner,$(CLOCK_CORNERS),$(OUT)/clock_report_$(corner).txt)
+
+$(OUT)/clock_report_%.txt: $(OUT)/final.odb $(STAMPS)/clock_report.sha
+	BUILD_DIR=$(OUT) LAYOUT_DB=$(OUT)/final.odb SPEF_FILE=$(OUT)/final.spef CORNER=$* \
+	    $(PNR) -exit scripts/clock_report.tcl > $(OUT)/clock_report_$*.log 2>&1; \
+	    status=$$?; grep '^PASS\|^FAIL' $(OUT)/clock_report_$*.log; \
+	    if [ $$status -ne 0 ]; then mv $@ $(OUT)/clock_report_$*.failed; exit 1; fi
+
+# The whole sign-off of the macro, both modes, on this build folder
+signoff_icu: $(OUT)/final.gds
+	signoff run signoff/icu.toml -j 4 -D build=$(BUILD)
+
 picture: $(OUT)/placed.png
 
 $(OUT)/placed.png: $(OUT)/placed.odb $(STAMPS)/picture.sha
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/placed.def IMAGE_FILE=$@ \
 	    openroad -no_init -exit flow/picture.tcl > $(OUT)/picture.log 2>&1 || (tail -25 $(OUT)/picture.log; exit 1)
+
+picture_final: $(OUT)/final.png
+
+$(OUT)/final.png: $(OUT)/final.odb $(STAMPS)/picture.sha
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/final.def IMAGE_FILE=$@ \
+	    openroad -no_init -exit flow/picture.tcl > $(OUT)/picture_final.log 2>&1 || (tail -25 $(OUT)/picture_final.log; exit 1)
 
 # ============================================================================
 # Checks

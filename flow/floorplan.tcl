@@ -117,9 +117,9 @@ set pair_centres {}
 foreach pair $spine_pairs {
     lassign $pair west_unit east_unit
     place_macro -macro_name [[macro_of $west_unit] getName] -location [list $pair_lx $sram_y] -orientation R0
-    place_macro -macro_name [[macro_of $east_unit] getName] -location [list [expr {$pair_lx + $sram_w}] $sram_y] -orientation MY
-    lappend pair_centres [expr {$pair_lx + $sram_w}]
-    set pair_lx [expr {$pair_lx + 2 * $sram_w + $spine_channel}]
+    place_macro -macro_name [[macro_of $east_unit] getName] -location [list [expr {$pair_lx + $sram_w + $spine_pair_gap}] $sram_y] -orientation MY
+    lappend pair_centres [expr {$pair_lx + $sram_w + $spine_pair_gap / 2}]
+    set pair_lx [expr {$pair_lx + 2 * $sram_w + $spine_pair_gap + $spine_channel}]
 }
 set spine_ux [expr {$pair_lx - $spine_channel}]
 
@@ -179,7 +179,8 @@ proc tracks {layer_name} {
     return [lmap x [$grid getGridX] { microns $x }]
 }
 
-# Spreads pins evenly between two points of a west or east edge
+# Spreads pins evenly between two points of a west or east edge. Each pin
+# is one track wide, since M4 takes only the widths of its width table.
 proc place_side_pins {names side from to} {
     set tracks [tracks $::edge_pin_layer]
     set count [llength $names]
@@ -190,7 +191,7 @@ proc place_side_pins {names side from to} {
         set wanted [expr {$from + ($index + 0.5) * $step}]
         set y [lindex $tracks [lsearch -sorted -real -bisect $tracks $wanted]]
         place_pin -pin_name $name -layer $::edge_pin_layer -location [list $x $y] \
-            -pin_size [list $::edge_pin_length [expr {2 * [edge_layer_width $::edge_pin_layer]}]]
+            -pin_size [list $::edge_pin_length [edge_layer_width $::edge_pin_layer]]
         incr index
     }
 }

@@ -16,6 +16,9 @@ set cell_lefs [list \
     $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 
+# Cell layouts for the GDS merge
+set cell_gds [lmap vt {L R SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+
 # SRAM macros by master, with their memories
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x28}
 set macro_lefs   [lmap master $sram_masters { string cat $lef_dir/$master.lef }]
@@ -46,6 +49,9 @@ set tie_low     {TIELOx1_ASAP7_75t_R L}
 # ============================================================================
 
 set threads 4
+
+# Stages from the clock tree on run on more threads
+set layout_threads 8
 
 # ============================================================================
 # Synthesis
@@ -87,6 +93,10 @@ set spine_pairs {
     {u_p1 u_v1}
 }
 set spine_channel 18.36
+
+# The SRAMs of a pair stand apart by four sites, so that their obstructions
+# on M1 to M4 keep the 0.072 um spacing of wide metal.
+set spine_pair_gap 0.216
 
 # Constraint memories at the east side of the east-centre band, pins west
 set constraint_memories {u_topo u_bpar}
@@ -157,3 +167,78 @@ set clock_layers  {M4 M7}
 set scan_chains         16
 set fab_scan_chains     {15}
 set asynchronous_inputs {core_rst_n fab_rst_n net_rst_n}
+
+# ============================================================================
+# Timing corners
+# ============================================================================
+
+# Stages behind the tree repair setup at the slow corner and hold at both
+set kit_corners  {slow SS typical TT fast FF}
+set late_corners {slow fast}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The platform prices clock wires at 51 ohm/um; the tree is routed on M5
+# and above, whose wires have about 19.
+set clock_wire_layer M5
+
+# LVT buffers only, so that the insertion stays inside the bound. The slew
+# aim is the slow corner's; sign-off's limit of 60 ps holds at typical.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root    BUFx16f_ASAP7_75t_L
+set clock_max_skew 50
+set clock_max_slew 65
+
+# Leaf buffer of each SRAM clock pin
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Trunk of core_clk from the east edge to the die centre: buffers at equal
+# steps, routed on M6 and M7 at double width and spacing
+set trunk_buffer  BUFx16f_ASAP7_75t_L
+set trunk_stops   1
+set trunk_layers  {M6 M7}
+
+# Bounds that scripts/clock_report.tcl holds the tree to, in ps
+set insertion_bound 350
+set skew_bound      80
+set edge_match      10
+
+# ============================================================================
+# Repair behind the tree
+# ============================================================================
+
+# Flat timing of two copies read hold inside a block some 5 ps worse than
+# the block alone, so hold keeps 10 ps in hand.
+set hold_margin 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Signals on M2 to M7 with M1 for pin access, clocks on M4 to M7; M8 and M9
+# carry only the supply straps. Each layer's global capacity keeps a share
+# for the detailed router's own detours, less on the upper layers. Over the
+# SRAMs, which block M1 to M4, M6 is the only horizontal layer, and the
+# SRAM pins sit on M4: a flat 25% left both short at the SRAM edges.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.0 M7 0.10}
+
+# Detailed routing starts only from a global route without overflow and
+# with setup missed by no more than this, in ps
+set route_setup_reach -15
+
+# Wall time after which the detailed route stops with what it has, in s
+set route_time_limit 5400
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+# Fillers and decaps of each Vt, since a gap takes the implant of its row
+set filler_cells {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}

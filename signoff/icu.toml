@@ -6,10 +6,14 @@ include = "signoff/icu.limits.toml"
 design  = "designs/icu.json"
 patience = 3
 
+# The build folder; a scratch build is judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/icu/synth.v"
-def   = "build/icu/final.def"
-gds   = "build/icu/final.gds"
+synth = "$build/icu/synth.v"
+def   = "$build/icu/final.def"
+gds   = "$build/icu/final.gds"
 
 # ============================================================================
 # Modes
@@ -97,8 +101,65 @@ stage  = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched by location after global placement; the RTL ties scan_out low"
 
 # ============================================================================
+# Registers that synthesis joined
+# ============================================================================
+
+# The control registers of some of the frame's multiply-accumulate units
+# equal those of their neighbours from reset on, and synthesis keeps one of
+# each set. The equivalence check proves the synthesized netlist equal to
+# the RTL register by register; the RTL comparison here cannot follow the
+# joins.
+[[retimed]]
+registers = ["u_settle_unit.u_frame.g_projection[7].u_mac.first_q",
+             "u_settle_unit.u_frame.g_projection[8].u_mac.first_q",
+             "u_settle_unit.u_frame.g_y[0].u_mac.first_q",
+             "u_settle_unit.u_frame.g_y[0].u_mac.negate_q",
+             "u_settle_unit.u_frame.g_y[0].u_mac.select_q",
+             "u_settle_unit.u_frame.g_y[1].u_mac.first_q",
+             "u_settle_unit.u_frame.g_y[1].u_mac.negate_q",
+             "u_settle_unit.u_frame.g_y[1].u_mac.select_q",
+             "u_settle_unit.u_frame.g_y[1].lane_phase"]
+reason    = "equal control registers of the SETTLE frame's multiply-accumulate units, joined by synthesis and proved by the equivalence check"
+
+# ============================================================================
+# Unused port bits
+# ============================================================================
+
+# The stream words carry their fields in the low bits; the rest is zero out
+# and ignored in, and the bus takes word accesses only.
+[[allow]]
+what   = "constant_output"
+names  = ["pos_out_data[110]", "pos_out_data[111]", "pos_out_data[112]", "pos_out_data[113]", "pos_out_data[114]", "pos_out_data[115]", "pos_out_data[116]", "pos_out_data[117]", "pos_out_data[118]", "pos_out_data[119]", "pos_out_data[120]", "pos_out_data[121]", "pos_out_data[122]", "pos_out_data[123]", "pos_out_data[124]", "pos_out_data[125]", "pos_out_data[126]", "pos_out_data[127]"]
+reason = "bits 127 to 110 of a position word are zero by the specification's format (x, y, z, atom index, step parity, type)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["force_in_data[106]", "force_in_data[107]", "force_in_data[108]", "force_in_data[109]", "force_in_data[110]", "force_in_data[111]", "force_in_data[112]", "force_in_data[113]", "force_in_data[114]", "force_in_data[115]", "force_in_data[116]", "force_in_data[117]", "force_in_data[118]", "force_in_data[119]", "force_in_data[120]", "force_in_data[121]", "force_in_data[122]", "force_in_data[123]", "force_in_data[124]", "force_in_data[125]", "force_in_data[126]", "force_in_data[127]"]
+reason = "bits 127 to 106 of a force word are zero by the specification's format (fx, fy, fz, atom index, step parity) and not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "the register block takes word accesses only, so the byte address bits are unused, and HTRANS[1] alone tells a transfer from IDLE or BUSY"
+
+# ============================================================================
 # Crossings
 # ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_command_path.request", "u_command_path.acknowledge", "u_result_path.request", "u_result_path.acknowledge"]
+reason = "toggle request and acknowledge of the two ordered handshakes, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_result_path.hold_data"]
+reason = "status and results, loaded only while no request is outstanding and held until their acknowledge; the register block takes them behind the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_command_path.hold_data"]
+reason = "commands, loaded only while no request is outstanding and held until their acknowledge; the core decodes the held word only while the synchronized request is new, so it has been stable for at least a core cycle when first used and stays so until the acknowledge returns"
 
 [[crossing]]
 scheme = "reset"

@@ -233,3 +233,31 @@ clean:
 	rm -rf $(BUILD)/icu $(BUILD)/icu_pair
 
 FORCE:
+
+# ============================================================================
+# Edge pins and Vt mix of the placed macro
+# ============================================================================
+
+# Edge pins and straps of the placed macro, for abutment
+pin_alignment: $(OUT)/placed.odb
+	LAYOUT=$(OUT)/placed.def REPORT_FILE=$(OUT)/pin_alignment.txt \
+	    openroad -no_init -exit scripts/pin_alignment.tcl > $(OUT)/pin_alignment.log 2>&1; \
+	    status=$$?; grep '^pin_alignment: ' $(OUT)/pin_alignment.log || echo "pin_alignment: FAIL  see $(OUT)/pin_alignment.log"; exit $$status
+
+# The check must refuse a north pin moved off its partner
+pin_alignment_bad:
+	mkdir -p $(OUT)
+	LAYOUT=tests/cases/pin_alignment_bad.def openroad -no_init -exit scripts/pin_alignment.tcl > $(OUT)/pin_alignment_bad.log 2>&1; \
+	    status=$$?; grep '^  ring_out\|^pin_alignment: ' $(OUT)/pin_alignment_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "pin_alignment passed a moved pin"; exit 1; fi; \
+	    grep -q '^  ring_out_data\[1\] / ring_in_data\[1\]: x offset' $(OUT)/pin_alignment_bad.log
+
+# SLVT share and utilization of the placed macro
+vt_mix: $(OUT)/placed.odb
+	LAYOUT=$(OUT)/placed.def openroad -no_init -exit scripts/vt_mix.tcl > $(OUT)/vt_mix.log 2>&1; \
+	    status=$$?; grep '^vt_mix: ' $(OUT)/vt_mix.log || echo "vt_mix: FAIL  see $(OUT)/vt_mix.log"; exit $$status
+
+.PHONY: pin_alignment pin_alignment_bad vt_mix
+
+# Hand-off views, the abutted pair and its flat timing
+include flow/pair.mk

@@ -10,63 +10,74 @@ reduction chain. The node's 256-bit position ring crosses every copy from
 south to north through two register stages. A host drives each copy over
 AHB-Lite on the east edge. Eight copies stand in a column by abutment.
 
-![Placed ICU at 850 MHz, placement density](doc/images/icu_placed.png)
+![Routed ICU, placement density over the routed macro](doc/images/icu_routed.png)
 
-The picture shows the placed macro (320.76 x 160.38 um) as a density map:
-the four position and velocity SRAMs form the memory spine left of centre,
-TOPO and BPAR stand at the east band, and the ring pins sit at identical
-offsets on the north and south edges.
+The picture shows the routed macro (320.76 x 160.38 um) as a placement
+density map: the four position and velocity SRAMs form the memory spine left
+of centre, TOPO and BPAR stand at the east band, and the ring pins sit at
+identical offsets on the north and south edges.
 
-**Status: not signed off.** The trial netlist is placed at 850 MHz. No clock
-tree, routing, GDS or whole sign-off run exists yet, and the RTL is not
-frozen.
+**Status: not signed off.** The macro is routed with no router violation and
+streamed to GDS, and the pair of two abutted copies meets its shared edge at
+every corner. The first whole sign-off run of `icu` fails on shift-mode
+setup from `scan_en`, static IR drop, crossings that have no entry yet,
+structure and 11 SETTLE registers of the RTL check; these stand in
+[signoff/pending](signoff/pending). The RTL is not frozen.
 
 ## Targets and results
 
 The figures below come from the runs named in each row (records in
-[runs/](runs/README.rst)), all on commit `cd2ae98` or its RTL.
+[runs/](runs/README.rst)). Layout figures are of the routed build of commit
+`dd60145` (same RTL as `cd2ae98`), sign-off figures of its first whole run.
+Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz at SS 0.63 V 100 C, 5% OCV | +18.6 ps worst setup slack after placement, ideal clocks | `make place`, runs/trial-placement.rst |
-| Step of the stated load within 3,300 cycles | 3,158 cycles (largest of four workload steps) | bench run workload, `signoff run --only bench` |
-| About 50,000 placed cells (estimate) | 132,399 synthesized cells, 145,476 placed | `make synth place`, runs/first-synthesis.rst |
-| Outline twice as wide as tall, 53% utilization | 320.76 x 160.38 um, 52.9% at the floorplan, 59.6% placed | `make floorplan place` |
-| SLVT at most 25% of cells | 13.0% | `scripts/vt_mix.tcl` on the placed design |
-| North and south pins at identical offsets and layers | 322 pairs aligned | `scripts/pin_alignment.tcl` |
+| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in mode func at SS, TT and FF; shift mode misses by 2.7 ns on `scan_en`, which has no buffer tree yet | sign-off slack, 33 of 36 items |
+| Hold at FF (and SS, TT), 8 ps uncertainty | met, worst +5.6 ps at FF | sign-off slack |
+| Step of the stated load within 3,300 cycles | 3,158 cycles (largest of four workload steps) | bench run workload |
+| About 50,000 placed cells (estimate) | 132,399 synthesized cells | `make synth`, runs/first-synthesis.rst |
+| Outline twice as wide as tall, 53% utilization | 320.76 x 160.38 um, 52.9% at the floorplan | `make floorplan` |
+| Clock insertion at most 350 ps, skew within 80 ps | 317.9 ps latest and 39.1 ps skew at SS over every register and SRAM clock pin; edge registers 1.7 ps apart | `scripts/clock_report.tcl`, runs/clock-tree.rst |
+| Signals on M1 to M7, M8 and M9 for power | met; 0 router violations, no overflow | `make layout`, runs/global-route.rst |
+| Static IR drop 2% for icu (3% per rail shared) | 2.43% VDD, 2.47% VSS, at BPAR | sign-off ir |
+| SLVT at most 25% of cells | 8.7% after placement | `make vt_mix` |
+| North and south pins at identical offsets and layers | 322 pairs and 203 edge straps aligned | `make pin_alignment` |
+| Two abutted copies meet setup and hold across the shared edge | worst hold +106.0 ps at FF, worst setup +257.8 ps at SS, with 25 ps of port skew either way | `scripts/pair_timing.tcl`, runs/pair-timing.rst |
+| Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.2 ps | `scripts/pair_timing.tcl` |
 | Full scan, 16 chains | 16 chains (15 x 1,874 on core_clk, 2,116 on fab_clk), all shift | `make scan_sim` |
 | No control output unknown after reset | 0 of 2,565 samples | `make xcheck` |
-| Coverage 90% of lines and branches | 98.7% lines, 97.7% branches | `signoff run --only coverage` |
-| Mutants 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | `signoff run --only mutants`, runs/bench-mutants.rst |
-| RTL equal to the netlist of global placement | proved in CI | `make equivalence` |
-| Clock insertion at most 350 ps, skew 80 ps | not yet measured | no clock tree yet |
-| Setup and hold at SS and FF, both modes | not yet measured | no routed layout yet |
-| Static IR drop 3% per rail (2% icu, 1% icu_pair) | not yet measured | no routed layout yet |
-| Signals on M1 to M7, M8 and M9 for power | grid built with straps on M5 to M9; routing not yet run | `make grid` |
-| Liberty at SS, TT, FF within 10 ps of flat timing | not yet built | |
+| Coverage 90% of lines and branches | 98.7% lines, 97.7% branches | sign-off coverage |
+| Mutants 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | sign-off mutants, runs/bench-mutants.rst |
+| Netlist equal to the RTL | synthesis and final netlists equivalent; 11 SETTLE registers differ in the RTL check | sign-off equiv and rtl |
 
 ## Closed and open
 
 Closed: the specification with its floorplan and clocking (doc/), the
 reference model (model/), the full RTL at full size (rtl/), the top-level and
 pair benches with eight and one runs, the constraints of both modes, the
-flow through detailed placement with scan stitching, CI, and the review
+flow from synthesis to GDS with scan stitching, the clock tree and routing,
+the hand-off views, the pair's layout and flat timing, CI, and the review
 table with every finding of both reviews.
 
 Open:
 
+- Sign-off of both levels (signoff/pending lists each miss with its figure),
+  RTL freeze, and the hand-off release.
 - The design is 2.6 times the estimate of about 50,000 cells. SETTLE alone is
   57,000 cells, since one water every eight cycles needs at least 16
   multipliers. It stays below the locked size bar of 150,000 synthesized
   cells. doc/spec.rst section 12 gives the split by unit and the causes.
-- Clock tree, routing, GDS, hand-off views and sign-off at both levels, the
-  flat timing of the pair, and RTL freeze.
 - The mutant figure meets its bar with no margin (26 of 30).
 - signoff/pending lists what is known to miss.
 
 ## Use
 
     make synth place picture check_floorplan   # synthesis and layout through placement
+    make layout picture_final                   # clock tree, routing, GDS, clock report
+    make DESIGN=icu views                       # LEF, Liberty at SS, TT, FF, netlist, SPEF
+    make DESIGN=icu_pair pair_floorplan pair_route pair_gds pair_timing
+    make signoff_icu                            # the whole sign-off run of the macro
     make xcheck scan_sim                        # four-state reset check, scan shift simulation
     make equivalence                            # RTL against the placed netlist
     make ci                                     # the CI checks (the test command)

@@ -19,7 +19,21 @@ first-synthesis         placement     +25.3        0          none     none     
 trial-placement (synth) synthesis     -128.9 est.  -147,813   none     none       none     26,706
 trial-placement (gpl)   global place  -106.0       -13,899    none     none       none     30,074
 trial-placement (dpl)   placement     +18.6        0          none     none       none     30,224
+first-routed (place)    placement     +18.3        0          none     none       none     30,245
+first-routed (repair)   clock tree    +19.8        0          +7.7     none       none     31,006
+first-routed (grt)      global route  +12.0        0          +7.4     1 edge     none     31,266
+first-routed (drt)      GDS           +20.3        0          +6.4     0          0        31,266
+first-routed (sign-off) sign-off      +28.3 SS     0 (func)   +5.6 FF  0          running  31,266
+pair-layout             GDS           none         none       none     0          0        none
+pair-timing (edge)      flat timing   +257.8 SS    0          +106 FF  none       none     none
 ======================= ============= ============ ========== ======== ========== ======== ==========
+
+The first-routed rows after placement come from the flow as committed with
+the clock tree and routing stages; its placement differs from the trial
+placement in the floorplan's edge keep-outs (runs/detail-route-pins.rst).
+Layout slack is the worst of the slow and fast corners as the flow loads
+them, sign-off slack is that of mode func at each corner alone. The pair's
+figures are of the shared edge with 25 ps of port skew either way.
 
 The records are listed below.
 
@@ -31,4 +45,12 @@ first-synthesis.rst                     The first whole synthesis gave 144,074 c
 trial-placement.rst                     850 MHz placed with +18.6 ps at the slow corner; the outline
                                         of 320.76 x 160.38 um and the bands held
 bench-mutants.rst                       25 of 30 mutants caught; a scan-mode reset test raised it to 26
+clock-tree.rst                          One trunk buffer at the die centre, SRAM clock pins on leaf
+                                        buffers of their own: 317.9 ps and 39.1 ps of skew at SS
+repair-after-tree.rst                   Port budgets re-sourced after the tree; scan_en across clocks
+global-route.rst                        Layer adjustments and the one gcell edge left over capacity
+detail-route-pins.rst                   747 M4 markers at the die's side pins; edge keep-outs fixed them
+first-routed.rst                        Routed, streamed and signed off once: the misses and causes
+pair-layout.rst                         Two copies abutted; own tracks per copy cleared 386 DRC faults
+pair-timing.rst                         Shared edge met at SS, TT, FF with 25 ps skew; arcs within 1.2 ps
 ======================================= =============================================================

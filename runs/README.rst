@@ -30,7 +30,7 @@ pair-timing (edge)      flat timing   +257.8 SS    0          +106 FF  none     
 
 The first-routed rows after placement come from the flow as committed with
 the clock tree and routing stages; its placement differs from the trial
-placement in the floorplan's edge keep-outs (runs/detail-route-pins.rst).
+placement in the width of the side pins and the gaps between the SRAMs of a pair (runs/detail-route-pins.rst).
 Layout slack is the worst of the slow and fast corners as the flow loads
 them, sign-off slack is that of mode func at each corner alone. The pair's
 figures are of the shared edge with 25 ps of port skew either way.
@@ -49,7 +49,7 @@ clock-tree.rst                          One trunk buffer at the die centre, SRAM
                                         buffers of their own: 317.9 ps and 39.1 ps of skew at SS
 repair-after-tree.rst                   Port budgets re-sourced after the tree; scan_en across clocks
 global-route.rst                        Layer adjustments and the one gcell edge left over capacity
-detail-route-pins.rst                   747 M4 markers at the die's side pins; edge keep-outs fixed them
+detail-route-pins.rst                   747 M4 markers at the side pins; one-track pins and SRAM gaps
 first-routed.rst                        Routed, streamed and signed off once: the misses and causes
 pair-layout.rst                         Two copies abutted; own tracks per copy cleared 386 DRC faults
 pair-timing.rst                         Shared edge met at SS, TT, FF with 25 ps skew; arcs within 1.2 ps

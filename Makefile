@@ -220,7 +220,7 @@ ci:
 	status=0; \
 	$(MAKE) DESIGN=icu global_place || status=1; \
 	$(MAKE) DESIGN=icu early_icu > $(BUILD)/early_icu.log 2>&1 & early=$$!; \
-	signoff run signoff/icu.toml --only lock,design,bench,mutants || status=1; \
+	signoff run signoff/icu.toml --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) DESIGN=icu equivalence || status=1; \
 	$(MAKE) DESIGN=icu_pair early_icu_pair || status=1; \
 	$(MAKE) DESIGN=icu place check_floorplan || status=1; \

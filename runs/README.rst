@@ -22,8 +22,8 @@ trial-placement (dpl)   placement     +18.6        0          none     none     
 first-routed (place)    placement     +18.3        0          none     none       none     30,245
 first-routed (repair)   clock tree    +19.8        0          +7.7     none       none     31,006
 first-routed (grt)      global route  +12.0        0          +7.4     1 edge     none     31,266
-first-routed (drt)      GDS           +20.3        0          +6.4     0          0        31,266
-first-routed (sign-off) sign-off      +28.3 SS     0 (func)   +5.6 FF  0          running  31,266
+first-routed (drt)      GDS           +20.3        0          +6.4     1 edge     0        31,266
+first-routed (sign-off) sign-off      +28.3 SS     0 (func)   +5.6 FF  1 edge     running  31,266
 pair-layout             GDS           none         none       none     0          0        none
 pair-timing (edge)      flat timing   +257.8 SS    0          +106 FF  none       none     none
 ======================= ============= ============ ========== ======== ========== ======== ==========

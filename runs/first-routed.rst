@@ -57,6 +57,11 @@ Its lines for the checks that ended before this record are given below.
    FAIL  rtl          5 of 6 items passed, 4176 s
    FAIL  ir           0 of 2 items passed, 5870 s
            fail drop/VDD: 2.4326 % (at most 2), 17 mV at u_bpar.u_macro (296.161, 58.224)
+   PASS  gatesim      16 of 16 items passed, 7400 s
+   PASS  constrained  19 of 19 items passed, 7425 s
+   PASS  clocks       16 of 16 items passed, 7426 s
+   PASS  sdc          21 of 21 items passed, 7428 s
+   PASS  routing      6 of 6 items passed, 7808 s
 
 In mode ``func`` sign-off's worst setup slack is +28.3 ps at SS, +231 ps at
 TT and +313 ps at FF, and its worst hold slack +24.5 ps at SS, +15.6 ps at
@@ -85,5 +90,6 @@ ir                           The 1 mW assumed for the BPAR macro enters through 
 ============================ ===================================================================
 
 Not judged in this record: the checks of the run that were still running
-when it was written (design rule deck, routing check, clocks, constraints,
-exceptions, gate-level simulation, mutants and the project checks).
+when it was written (the design rule deck, mutants, goals, faults and the
+record of figures), and the project's scan shift simulation on the routed
+netlist.

@@ -33,13 +33,13 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in mode func at SS, TT and FF; shift mode misses by 2.7 ns on `scan_en`, which has no buffer tree yet | sign-off slack, 33 of 36 items |
+| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in mode func at SS, TT and FF, worst +28.3 ps at SS; shift mode misses by 2.7 ns where the shift constraints carry `scan_en` across the clocks | sign-off slack, 33 of 36 items |
 | Hold at FF (and SS, TT), 8 ps uncertainty | met, worst +5.6 ps at FF | sign-off slack |
 | Step of the stated load within 3,300 cycles | 3,158 cycles (largest of four workload steps) | bench run workload |
 | About 50,000 placed cells (estimate) | 132,399 synthesized cells | `make synth`, runs/first-synthesis.rst |
 | Outline twice as wide as tall, 53% utilization | 320.76 x 160.38 um, 52.9% at the floorplan | `make floorplan` |
 | Clock insertion at most 350 ps, skew within 80 ps | 317.9 ps latest and 39.1 ps skew at SS over every register and SRAM clock pin; edge registers 1.7 ps apart | `scripts/clock_report.tcl`, runs/clock-tree.rst |
-| Signals on M1 to M7, M8 and M9 for power | met; 0 router violations, no overflow | `make layout`, runs/global-route.rst |
+| Signals on M1 to M7, M8 and M9 for power | met; 0 router violations after detailed routing, which started with one gcell edge one track over its reduced capacity | `make layout`, runs/global-route.rst |
 | Static IR drop 2% for icu (3% per rail shared) | 2.43% VDD, 2.47% VSS, at BPAR | sign-off ir |
 | SLVT at most 25% of cells | 8.7% after placement | `make vt_mix` |
 | North and south pins at identical offsets and layers | 322 pairs and 203 edge straps aligned | `make pin_alignment` |

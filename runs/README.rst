@@ -53,4 +53,5 @@ detail-route-pins.rst                   747 M4 markers at the side pins; one-tra
 first-routed.rst                        Routed, streamed and signed off once: the misses and causes
 pair-layout.rst                         Two copies abutted; own tracks per copy cleared 386 DRC faults
 pair-timing.rst                         Shared edge met at SS, TT, FF with 25 ps skew; arcs within 1.2 ps
+shift-scan-enable.rst                   A cut of scan_en across clocks met setup but lost the crossing bound
 ======================================= =============================================================

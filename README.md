@@ -19,9 +19,12 @@ identical offsets on the north and south edges.
 
 **Status: not signed off.** The macro is routed with no router violation and
 streamed to GDS, and the pair of two abutted copies meets its shared edge at
-every corner. The first whole sign-off run of `icu` fails on shift-mode
-setup from `scan_en`, static IR drop, crossings that have no entry yet,
-structure and 11 SETTLE registers of the RTL check; these stand in
+every corner. The first whole sign-off run of `icu` failed on shift-mode
+setup from `scan_en` (a first correction of the constraints was refused by
+the constrained check and taken out), static IR drop at the BPAR macro, a
+reset crossing that synthesis merged into the scan bypass multiplexer,
+unlisted crossings and unused port bits (listed since), and 11 SETTLE
+registers of the RTL check. What still misses stands in
 [signoff/pending](signoff/pending). The RTL is not frozen.
 
 ## Targets and results
@@ -33,7 +36,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in mode func at SS, TT and FF, worst +28.3 ps at SS; shift mode misses by 2.7 ns where the shift constraints carry `scan_en` across the clocks | sign-off slack, 33 of 36 items |
+| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in mode func at SS, TT and FF, worst +28.3 ps at SS; shift mode misses by 2.7 ns where its constraints carry `scan_en` across the clocks | sign-off slack, 33 of 36 items; runs/shift-scan-enable.rst |
 | Hold at FF (and SS, TT), 8 ps uncertainty | met, worst +5.6 ps at FF | sign-off slack |
 | Step of the stated load within 3,300 cycles | 3,158 cycles (largest of four workload steps) | bench run workload |
 | About 50,000 placed cells (estimate) | 132,399 synthesized cells | `make synth`, runs/first-synthesis.rst |

@@ -44,7 +44,9 @@
     "sim/models/fakeram_256x128.sv",
     "sim/models/fakeram_256x64.sv",
     "sim/models/fakeram7_64x28.sv",
-    "sim/models/ICGx2_ASAP7_75t_L.sv"
+    "sim/models/ICGx2_ASAP7_75t_L.sv",
+    "sim/models/INVx2_ASAP7_75t_R.sv",
+    "sim/models/AO22x2_ASAP7_75t_R.sv"
   ],
   "inc": [],
   "clocks": [

@@ -77,9 +77,12 @@ close $list_file
 read_rtl -top $design {*}$boxes {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Clock gates stay as instantiated, also one whose enable is constant
+# Clock gates stay as instantiated, also one whose enable is constant, and
+# so do the cells of the reset bypass, whose structure keeps the raw reset
+# off the logic while scan_mode is 0
 if {![llength $boxes]} {
     set_dont_touch [get_cells -hierarchical u_icg]
+    set_dont_touch [get_cells -hierarchical {u_bypass_inv u_bypass_mux}]
 }
 
 # ============================================================================

@@ -143,6 +143,12 @@ set straps {
 }
 set strap_clearance 0.1
 
+# SRAMs whose few M4 supply bars need M5 straps denser than the core's over
+# them: a fifth of the core pitch, and none nearer the pin edge than this
+set dense_sram_masters  {fakeram7_64x28}
+set dense_sram_divisor  5
+set dense_pin_clearance 0.5
+
 # Via cut pitches where the default arrays break the spacing rules
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114

@@ -133,6 +133,14 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
+# scan_en is timed on both clocks, with the tester's 3,000 ps after either
+# edge. Its delay on one clock reaches the other clock's scan flops as a
+# crossing, which the bound above alone would refuse, since the budget
+# outside exceeds it. Every path from the enable keeps a bound of its own
+# instead: the budget outside plus the crossing bound for the enable's tree
+# inside, tighter than the shift period on its own clock.
+set_max_delay 4176 -ignore_clock_latency -from [get_ports {c0_scan_en c1_scan_en}]
+
 # The resets pass the bypassed synchronizers to every register. The tester
 # holds them while it shifts: the clock at the port only starts their
 # paths, the bound keeps their tree short, and hold has no meaning there.

@@ -56,20 +56,28 @@ set copy_h [microns [$master getHeight]]
 # Outline
 # ============================================================================
 
-# The pair's outline is exactly the two stacked outlines. It holds no
-# standard cells, so the rows that the floorplan makes are removed.
+# The copies stand inside a margin on every side, a whole number of every
+# signal layer's pitch (0.576 um), so that each port of the pair lies on the die edge
+# and the router joins it to its copy's pin across the margin. The pair
+# holds no standard cells, so the rows that the floorplan makes are removed.
+set margin 2.304
+set die_w  [expr {$copy_w + 2 * $margin}]
+set die_h  [expr {2 * $copy_h + 2 * $margin}]
 initialize_floorplan -site $site \
-    -die_area  [list 0 0 $copy_w [expr {2 * $copy_h}]] \
-    -core_area [list 0 0 $copy_w [expr {2 * $copy_h}]]
+    -die_area  [list 0 0 $die_w $die_h] \
+    -core_area [list 0 0 $die_w $die_h]
 source $platform_dir/openRoad/make_tracks.tcl
 foreach row [[block] getRows] {
     odb::dbRow_destroy $row
 }
 
-# The copy height is no whole number of M4, M6 and M8 pitches, so a track
+# The copy height is no whole number of M2, M4 and M6 pitches, so a track
 # pattern over the whole die would miss the north copy's east and west pins.
-# Each copy keeps the horizontal tracks of its own outline instead.
+# Each copy keeps the horizontal tracks of its own outline instead, the
+# south one's reaching down to the die edge and the north one's up to it.
+set margin_dbu [dbu $margin]
 set copy_h_dbu [dbu $copy_h]
+set die_h_dbu  [dbu $die_h]
 foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} {
         continue
@@ -93,17 +101,18 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     }
     foreach pattern $along {
         lassign $pattern origin count step
-        set count [expr {($copy_h_dbu - $origin - 1) / $step + 1}]
-        $grid addGridPatternY $origin $count $step
-        $grid addGridPatternY [expr {$origin + $copy_h_dbu}] $count $step
+        set south_first [expr {($margin_dbu + $origin) % $step}]
+        set north_first [expr {$margin_dbu + $copy_h_dbu + $origin}]
+        $grid addGridPatternY $south_first [expr {($north_first - $south_first - 1) / $step + 1}] $step
+        $grid addGridPatternY $north_first [expr {($die_h_dbu - $north_first - 1) / $step + 1}] $step
     }
 }
 
 # North over south at the same orientation and x, with no gap, so that the
 # north pins of one touch the south pins of the other
-foreach inst [list $south $north] y [list 0 $copy_h] {
+foreach inst [list $south $north] y [list $margin [expr {$margin + $copy_h}]] {
     $inst setOrient R0
-    $inst setLocation 0 [dbu $y]
+    $inst setLocation [dbu $margin] [dbu $y]
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "copy     %-6s %-4s at %8.3f %8.3f  to %8.3f %8.3f" [$inst getName] [$inst getOrient] \
@@ -114,8 +123,8 @@ foreach inst [list $south $north] y [list 0 $copy_h] {
 # Ports
 # ============================================================================
 
-# Each port of the pair lies on the pin of the copy that it reaches, with
-# the same layer and shape, on the pair's edge.
+# Each port of the pair lies on the die edge that faces its copy's pin, with
+# the pin's layer, width and depth, in line with it.
 proc copy_pin_of {bterm} {
     set net [$bterm getNet]
     set found {}
@@ -130,26 +139,40 @@ proc copy_pin_of {bterm} {
     return [lindex $found 0]
 }
 
+set copy_w_dbu [dbu $copy_w]
+set die_w_dbu  [dbu $die_w]
 set port_count 0
 foreach bterm [[block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
     set iterm [copy_pin_of $bterm]
-    set inst  [$iterm getInst]
-    lassign [$inst getLocation] origin_x origin_y
+    lassign [[$iterm getInst] getLocation] origin_x origin_y
     set bpin [odb::dbBPin_create $bterm]
     foreach mpin [[$iterm getMTerm] getMPins] {
         foreach box [$mpin getGeometry] {
-            odb::dbBox_create $bpin [$box getTechLayer] \
-                [expr {[$box xMin] + $origin_x}] [expr {[$box yMin] + $origin_y}] \
-                [expr {[$box xMax] + $origin_x}] [expr {[$box yMax] + $origin_y}]
+            set x0 [expr {[$box xMin] + $origin_x}]
+            set y0 [expr {[$box yMin] + $origin_y}]
+            set x1 [expr {[$box xMax] + $origin_x}]
+            set y1 [expr {[$box yMax] + $origin_y}]
+            if {[$box xMin] == 0} {
+                lassign [list 0 [expr {$x1 - $x0}]] x0 x1
+            } elseif {[$box xMax] == $copy_w_dbu} {
+                lassign [list [expr {$die_w_dbu - ($x1 - $x0)}] $die_w_dbu] x0 x1
+            } elseif {[$box yMin] == 0} {
+                lassign [list 0 [expr {$y1 - $y0}]] y0 y1
+            } elseif {[$box yMax] == $copy_h_dbu} {
+                lassign [list [expr {$die_h_dbu - ($y1 - $y0)}] $die_h_dbu] y0 y1
+            } else {
+                error "the pin of [$bterm getName] lies on no edge of its copy"
+            }
+            odb::dbBox_create $bpin [$box getTechLayer] $x0 $y0 $x1 $y1
         }
     }
     $bpin setPlacementStatus FIRM
     incr port_count
 }
-puts "ports    $port_count on the pins of the copies"
+puts "ports    $port_count on the die edge, in line with the pins of the copies"
 
 # ============================================================================
 # Supply straps
@@ -162,7 +185,6 @@ global_connect
 # The copies' supply pins are full-height straps at the same x offsets in
 # both, so one strap of the pair runs over each from the south edge to the
 # north edge, across the shared edge, and is the pair's supply pin there.
-set die_h [expr {2 * $copy_h}]
 foreach name {VDD VSS} {
     set net [[block] findNet $name]
     $net setSpecial
@@ -180,9 +202,11 @@ foreach name {VDD VSS} {
     foreach key [dict keys $intervals] {
         lassign $key layer_name low high
         set layer [[[ord::get_db] getTech] findLayer $layer_name]
-        odb::dbSBox_create $wire $layer $low 0 $high [dbu $die_h] STRIPE
+        set low  [expr {$low + $margin_dbu}]
+        set high [expr {$high + $margin_dbu}]
+        odb::dbSBox_create $wire $layer $low 0 $high $die_h_dbu STRIPE
         set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $layer $low 0 $high [dbu $die_h]
+        odb::dbBox_create $pin $layer $low 0 $high $die_h_dbu
         $pin setPlacementStatus FIRM
     }
     puts "straps   $name: [dict size $intervals] from edge to edge"

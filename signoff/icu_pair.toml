@@ -9,7 +9,7 @@ patience = 3
 [files]
 synth = "build/icu_pair/synth.v"
 def   = "build/icu_pair/final.def"
-gds   = "build/icu_pair/final.gds"
+gds   = "build/icu_pair/pair_final.gds"
 
 # ============================================================================
 # Modes
@@ -105,11 +105,25 @@ reason = "each copy's scan flops are swapped in and stitched by location in the 
 # Crossings
 # ============================================================================
 
+# The synchronizers lie inside the copies, where this level sees no
+# flip-flop; the copy's own sign-off checks them as reset crossings.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["c*_core_rst_n", "c*_fab_rst_n", "c*_net_rst_n"]
 modes  = ["func"]
-reason = "outside pins, each synchronized into every clock that uses it by two plain flops in each copy"
+reason = "outside pins, each synchronized into every clock that uses it by two plain flops inside each copy, which the copy's own sign-off checks as reset crossings"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_c0.pos_out_data", "u_c1.pos_out_data"]
+to     = ["c0_pos_out_data", "c1_pos_out_data"]
+reason = "bits 127 to 110 of a position word are tied to zero inside each copy, so its view gives them no arc; they carry no data"
+
+[[crossing]]
+scheme = "other"
+from   = ["c0_scan_en", "c1_scan_en"]
+modes  = ["shift"]
+reason = "scan_en is bounded to both clocks' scan flops by its own maximum delay of 4,176 ps; the tester holds it for several shift cycles around each capture"
 
 [[crossing]]
 scheme = "other"

@@ -160,57 +160,27 @@ module settle_angles (
     phase_a <= phase_next;
   end
 
+  // AND-OR select on the one-hot phase, defined for any phase value before reset
   always_comb begin
-    a_a      = '0;
-    b_a      = '0;
-    first_a  = 1'b1;
-    negate_a = 1'b0;
-    select_a = 2'd1;
-    unique case (1'b1)
-      phase_a[7]: begin
-        a_a      = a1_z;
-        b_a      = {1'b0, inverse_ra};
-        select_a = 2'd0;
-      end
-      phase_a[0]: begin
-        a_a = b0_x;
-        b_a = 23'(b1d_y);
-      end
-      phase_a[1]: begin
-        a_a      = b1d_x;
-        b_a      = 23'(b0_y);
-        first_a  = 1'b0;
-        negate_a = 1'b1;
-      end
-      phase_a[2]: begin
-        a_a     = c0_x;
-        b_a     = 23'(c1d_y);
-        first_a = 1'b0;
-      end
-      phase_a[3]: begin
-        a_a      = c1d_x;
-        b_a      = 23'(c0_y);
-        first_a  = 1'b0;
-        negate_a = 1'b1;
-      end
-      phase_a[6]: begin
-        a_a      = upsi;
-        b_a      = {1'b0, secant_phi};
-        select_a = 2'd3;
-      end
-      phase_a[4]: begin
-        a_a      = spp;
-        b_a      = {1'b0, rc};
-        select_a = 2'd2;
-      end
-      phase_a[5]: begin
-        a_a      = $signed(cosine_psi);
-        b_a      = {1'b0, rc};
-        negate_a = 1'b1;
-        select_a = 2'd2;
-      end
-      default: ;
-    endcase
+    a_a = ({22{phase_a[7]}} & a1_z)
+        | ({22{phase_a[0]}} & b0_x)
+        | ({22{phase_a[1]}} & b1d_x)
+        | ({22{phase_a[2]}} & c0_x)
+        | ({22{phase_a[3]}} & c1d_x)
+        | ({22{phase_a[6]}} & upsi)
+        | ({22{phase_a[4]}} & spp)
+        | ({22{phase_a[5]}} & $signed(cosine_psi));
+    b_a = ({23{phase_a[7]}} & {1'b0, inverse_ra})
+        | ({23{phase_a[0]}} & 23'(b1d_y))
+        | ({23{phase_a[1]}} & 23'(b0_y))
+        | ({23{phase_a[2]}} & 23'(c1d_y))
+        | ({23{phase_a[3]}} & 23'(c0_y))
+        | ({23{phase_a[6]}} & {1'b0, secant_phi})
+        | ({23{phase_a[4] || phase_a[5]}} & {1'b0, rc});
+    first_a     = !(phase_a[1] || phase_a[2] || phase_a[3]);
+    negate_a    = phase_a[1] || phase_a[3] || phase_a[5];
+    select_a[1] = phase_a[6] || phase_a[4] || phase_a[5];
+    select_a[0] = !(phase_a[7] || phase_a[4] || phase_a[5]);
   end
 
   settle_mac #(
@@ -244,51 +214,24 @@ module settle_angles (
   end
 
   always_comb begin
-    a_b      = '0;
-    b_b      = '0;
-    first_b  = 1'b1;
-    select_b = 1'b0;
-    unique case (1'b1)
-      phase_b[7]: begin
-        a_b = z_difference;
-        b_b = {1'b0, inverse_dhh};
-      end
-      phase_b[0]: begin
-        a_b = xb2[0];
-        b_b = pb[3];
-      end
-      phase_b[1]: begin
-        a_b     = yb0[3];
-        b_b     = 23'(yb2[1]);
-        first_b = 1'b0;
-      end
-      phase_b[2]: begin
-        a_b     = yc0[3];
-        b_b     = 23'(yc2[1]);
-        first_b = 1'b0;
-      end
-      phase_b[5]: begin
-        a_b = alpha[0];
-        b_b = 23'(alpha[0]);
-      end
-      phase_b[6]: begin
-        a_b     = beta[0];
-        b_b     = 23'(beta[0]);
-        first_b = 1'b0;
-      end
-      phase_b[3]: begin
-        a_b      = $signed(root_residual);
-        b_b      = 23'(alpha[1]);
-        select_b = 1'b1;
-      end
-      phase_b[4]: begin
-        a_b      = gamma[4];
-        b_b      = 23'(beta[1]);
-        first_b  = 1'b0;
-        select_b = 1'b1;
-      end
-      default: ;
-    endcase
+    a_b = ({22{phase_b[7]}} & z_difference)
+        | ({22{phase_b[0]}} & xb2[0])
+        | ({22{phase_b[1]}} & yb0[3])
+        | ({22{phase_b[2]}} & yc0[3])
+        | ({22{phase_b[5]}} & alpha[0])
+        | ({22{phase_b[6]}} & beta[0])
+        | ({22{phase_b[3]}} & $signed(root_residual))
+        | ({22{phase_b[4]}} & gamma[4]);
+    b_b = ({23{phase_b[7]}} & {1'b0, inverse_dhh})
+        | ({23{phase_b[0]}} & pb[3])
+        | ({23{phase_b[1]}} & 23'(yb2[1]))
+        | ({23{phase_b[2]}} & 23'(yc2[1]))
+        | ({23{phase_b[5]}} & 23'(alpha[0]))
+        | ({23{phase_b[6]}} & 23'(beta[0]))
+        | ({23{phase_b[3]}} & 23'(alpha[1]))
+        | ({23{phase_b[4]}} & 23'(beta[1]));
+    first_b  = !(phase_b[1] || phase_b[2] || phase_b[6] || phase_b[4]);
+    select_b = phase_b[3] || phase_b[4];
   end
 
   settle_mac #(
@@ -321,45 +264,21 @@ module settle_angles (
   end
 
   always_comb begin
-    a_c      = '0;
-    b_c      = '0;
-    first_c  = 1'b1;
-    negate_c = 1'b0;
-    select_c = 2'd0;
-    unique case (1'b1)
-      phase_c[0]: begin
-        a_c = xb2[0];
-        b_c = qb[3];
-      end
-      phase_c[1]: begin
-        a_c     = xb0[4];
-        b_c     = 23'(yb2[1]);
-        first_c = 1'b0;
-      end
-      phase_c[2]: begin
-        a_c     = xc0[3];
-        b_c     = 23'(yc2[1]);
-        first_c = 1'b0;
-      end
-      phase_c[3]: begin
-        a_c      = gamma[4];
-        b_c      = 23'(alpha[1]);
-        select_c = 2'd1;
-      end
-      phase_c[4]: begin
-        a_c      = $signed(root_residual);
-        b_c      = 23'(beta[1]);
-        first_c  = 1'b0;
-        negate_c = 1'b1;
-        select_c = 2'd1;
-      end
-      phase_c[7]: begin
-        a_c      = cos_num;
-        b_c      = 23'(inverse_radius_square);
-        select_c = 2'd2;
-      end
-      default: ;
-    endcase
+    a_c = ({22{phase_c[0]}} & xb2[0])
+        | ({22{phase_c[1]}} & xb0[4])
+        | ({22{phase_c[2]}} & xc0[3])
+        | ({22{phase_c[3]}} & gamma[4])
+        | ({22{phase_c[4]}} & $signed(root_residual))
+        | ({22{phase_c[7]}} & cos_num);
+    b_c = ({23{phase_c[0]}} & qb[3])
+        | ({23{phase_c[1]}} & 23'(yb2[1]))
+        | ({23{phase_c[2]}} & 23'(yc2[1]))
+        | ({23{phase_c[3]}} & 23'(alpha[1]))
+        | ({23{phase_c[4]}} & 23'(beta[1]))
+        | ({23{phase_c[7]}} & 23'(inverse_radius_square));
+    first_c  = !(phase_c[1] || phase_c[2] || phase_c[4]);
+    negate_c = phase_c[4];
+    select_c = {phase_c[7], phase_c[3] || phase_c[4]};
   end
 
   settle_mac #(
@@ -392,45 +311,21 @@ module settle_angles (
   end
 
   always_comb begin
-    a_d      = '0;
-    b_d      = '0;
-    first_d  = 1'b1;
-    negate_d = 1'b0;
-    unique case (1'b1)
-      phase_d[2]: begin
-        a_d = sphi[0];
-        b_d = 23'(sphi[0]);
-      end
-      phase_d[6]: begin
-        a_d = alpha[0];
-        b_d = 23'(alpha[0]);
-      end
-      phase_d[7]: begin
-        a_d     = beta[0];
-        b_d     = 23'(beta[0]);
-        first_d = 1'b0;
-      end
-      phase_d[0]: begin
-        a_d      = gamma[3];
-        b_d      = 23'(gamma[3]);
-        first_d  = 1'b0;
-        negate_d = 1'b1;
-      end
-      phase_d[1]: begin
-        a_d = $signed(inverse_radius);
-        b_d = {1'b0, inverse_radius};
-      end
-      phase_d[3]: begin
-        a_d      = ya2[5];
-        b_d      = 23'(sth);
-        negate_d = 1'b1;
-      end
-      phase_d[4]: begin
-        a_d = ya2[5];
-        b_d = 23'(cth);
-      end
-      default: ;
-    endcase
+    a_d = ({22{phase_d[2]}} & sphi[0])
+        | ({22{phase_d[6]}} & alpha[0])
+        | ({22{phase_d[7]}} & beta[0])
+        | ({22{phase_d[0]}} & gamma[3])
+        | ({22{phase_d[1]}} & $signed(inverse_radius))
+        | ({22{phase_d[3] || phase_d[4]}} & ya2[5]);
+    b_d = ({23{phase_d[2]}} & 23'(sphi[0]))
+        | ({23{phase_d[6]}} & 23'(alpha[0]))
+        | ({23{phase_d[7]}} & 23'(beta[0]))
+        | ({23{phase_d[0]}} & 23'(gamma[3]))
+        | ({23{phase_d[1]}} & {1'b0, inverse_radius})
+        | ({23{phase_d[3]}} & 23'(sth))
+        | ({23{phase_d[4]}} & 23'(cth));
+    first_d  = !(phase_d[7] || phase_d[0]);
+    negate_d = phase_d[0] || phase_d[3];
   end
 
   settle_mac #(
@@ -462,42 +357,18 @@ module settle_angles (
   end
 
   always_comb begin
-    a_e      = '0;
-    b_e      = '0;
-    first_e  = 1'b1;
-    negate_e = 1'b0;
-    select_e = 1'b1;
-    unique case (1'b1)
-      phase_e[0]: begin
-        a_e      = $signed(cosine_phi);
-        b_e      = {1'b0, ra};
-        select_e = 1'b0;
-      end
-      phase_e[1]: begin
-        a_e = spsi;
-        b_e = 23'(sphi[1]);
-      end
-      phase_e[2]: begin
-        a_e = xb2[3];
-        b_e = 23'(sth);
-      end
-      phase_e[3]: begin
-        a_e     = yb2[4];
-        b_e     = 23'(cth);
-        first_e = 1'b0;
-      end
-      phase_e[4]: begin
-        a_e      = xb2[3];
-        b_e      = 23'(sth);
-        negate_e = 1'b1;
-      end
-      phase_e[5]: begin
-        a_e     = yc2[4];
-        b_e     = 23'(cth);
-        first_e = 1'b0;
-      end
-      default: ;
-    endcase
+    a_e = ({22{phase_e[0]}} & $signed(cosine_phi))
+        | ({22{phase_e[1]}} & spsi)
+        | ({22{phase_e[2] || phase_e[4]}} & xb2[3])
+        | ({22{phase_e[3]}} & yb2[4])
+        | ({22{phase_e[5]}} & yc2[4]);
+    b_e = ({23{phase_e[0]}} & {1'b0, ra})
+        | ({23{phase_e[1]}} & 23'(sphi[1]))
+        | ({23{phase_e[2] || phase_e[4]}} & 23'(sth))
+        | ({23{phase_e[3] || phase_e[5]}} & 23'(cth));
+    first_e  = !(phase_e[3] || phase_e[5]);
+    negate_e = phase_e[4];
+    select_e = !phase_e[0];
   end
 
   settle_mac #(
@@ -530,50 +401,21 @@ module settle_angles (
   end
 
   always_comb begin
-    a_f      = '0;
-    b_f      = '0;
-    first_f  = 1'b1;
-    negate_f = 1'b0;
-    select_f = 2'd1;
-    unique case (1'b1)
-      phase_f[0]: begin
-        a_f      = $signed(cosine_phi);
-        b_f      = {1'b0, rb};
-        negate_f = 1'b1;
-        select_f = 2'd0;
-      end
-      phase_f[1]: begin
-        a_f = spsi;
-        b_f = 23'(spsi);
-      end
-      phase_f[7]: begin
-        a_f      = sin_num;
-        b_f      = 23'(inverse_radius_square);
-        select_f = 2'd2;
-      end
-      phase_f[2]: begin
-        a_f = xb2[3];
-        b_f = 23'(cth);
-      end
-      phase_f[3]: begin
-        a_f      = yb2[4];
-        b_f      = 23'(sth);
-        first_f  = 1'b0;
-        negate_f = 1'b1;
-      end
-      phase_f[4]: begin
-        a_f      = xb2[3];
-        b_f      = 23'(cth);
-        negate_f = 1'b1;
-      end
-      phase_f[5]: begin
-        a_f      = yc2[4];
-        b_f      = 23'(sth);
-        first_f  = 1'b0;
-        negate_f = 1'b1;
-      end
-      default: ;
-    endcase
+    a_f = ({22{phase_f[0]}} & $signed(cosine_phi))
+        | ({22{phase_f[1]}} & spsi)
+        | ({22{phase_f[7]}} & sin_num)
+        | ({22{phase_f[2] || phase_f[4]}} & xb2[3])
+        | ({22{phase_f[3]}} & yb2[4])
+        | ({22{phase_f[5]}} & yc2[4]);
+    b_f = ({23{phase_f[0]}} & {1'b0, rb})
+        | ({23{phase_f[1]}} & 23'(spsi))
+        | ({23{phase_f[7]}} & 23'(inverse_radius_square))
+        | ({23{phase_f[2] || phase_f[4]}} & 23'(cth))
+        | ({23{phase_f[3] || phase_f[5]}} & 23'(sth));
+    first_f     = !(phase_f[3] || phase_f[5]);
+    negate_f    = phase_f[0] || phase_f[3] || phase_f[4] || phase_f[5];
+    select_f[1] = phase_f[7];
+    select_f[0] = !(phase_f[0] || phase_f[7]);
   end
 
   settle_mac #(

@@ -101,46 +101,24 @@ module settle_frame (
       lane_phase <= phase_next;
     end
 
+    // AND-OR select on the one-hot phase, defined for any phase value before reset
     // Z at 1..2, X at 5..6, Zn at 19, Xn at 23
     always_comb begin
-      a            = '0;
-      b            = '0;
-      first        = 1'b1;
-      negate       = 1'b0;
-      round_select = 2'd0;
-      unique case (1'b1)
-        lane_phase[1]: begin
-          a = 22'(b0[0][I]);
-          b = c0[0][J];
-        end
-        lane_phase[2]: begin
-          a      = 22'(b0[0][J]);
-          b      = c0[0][I];
-          first  = 1'b0;
-          negate = 1'b1;
-        end
-        lane_phase[5]: begin
-          a = 22'(s[J]);
-          b = 20'(z[0][I]);
-        end
-        lane_phase[6]: begin
-          a      = 22'(s[I]);
-          b      = 20'(z[0][J]);
-          first  = 1'b0;
-          negate = 1'b1;
-        end
-        lane_phase[3]: begin
-          a            = {1'b0, root_z};
-          b            = 20'(z[1][k]);
-          round_select = 2'd1;
-        end
-        lane_phase[7]: begin
-          a            = {1'b0, root_x};
-          b            = 20'(x[1][k]);
-          round_select = 2'd1;
-        end
-        default: ;
-      endcase
+      a = ({22{lane_phase[1]}} & 22'(b0[0][I]))
+        | ({22{lane_phase[2]}} & 22'(b0[0][J]))
+        | ({22{lane_phase[5]}} & 22'(s[J]))
+        | ({22{lane_phase[6]}} & 22'(s[I]))
+        | ({22{lane_phase[3]}} & {1'b0, root_z})
+        | ({22{lane_phase[7]}} & {1'b0, root_x});
+      b = ({20{lane_phase[1]}} & c0[0][J])
+        | ({20{lane_phase[2]}} & c0[0][I])
+        | ({20{lane_phase[5]}} & 20'(z[0][I]))
+        | ({20{lane_phase[6]}} & 20'(z[0][J]))
+        | ({20{lane_phase[3]}} & 20'(z[1][k]))
+        | ({20{lane_phase[7]}} & 20'(x[1][k]));
+      first        = !(lane_phase[2] || lane_phase[6]);
+      negate       = lane_phase[2] || lane_phase[6];
+      round_select = {1'b0, lane_phase[3] || lane_phase[7]};
     end
 
     settle_mac #(
@@ -193,29 +171,13 @@ module settle_frame (
 
   // Z squared at 5..7, X squared at 10..12
   always_comb begin
-    norm_a     = '0;
-    norm_first = 1'b1;
-    unique case (1'b1)
-      norm_phase[5]:    norm_a = z[0][0];
-      norm_phase[6]: begin
-        norm_a     = z[0][1];
-        norm_first = 1'b0;
-      end
-      norm_phase[7]: begin
-        norm_a     = z[0][2];
-        norm_first = 1'b0;
-      end
-      norm_phase[2]:    norm_a = x[0][0];
-      norm_phase[3]: begin
-        norm_a     = x[0][1];
-        norm_first = 1'b0;
-      end
-      norm_phase[4]: begin
-        norm_a     = x[0][2];
-        norm_first = 1'b0;
-      end
-      default: ;
-    endcase
+    norm_a = ({18{norm_phase[5]}} & z[0][0])
+           | ({18{norm_phase[6]}} & z[0][1])
+           | ({18{norm_phase[7]}} & z[0][2])
+           | ({18{norm_phase[2]}} & x[0][0])
+           | ({18{norm_phase[3]}} & x[0][1])
+           | ({18{norm_phase[4]}} & x[0][2]);
+    norm_first = !(norm_phase[6] || norm_phase[7] || norm_phase[3] || norm_phase[4]);
   end
 
   settle_mac #(
@@ -274,87 +236,36 @@ module settle_frame (
     // lane 5 adds c1.z at 22..24 and a1.x at 33, lane 6 adds b0.x at 28..30
     // and c0.x at 31..33
     always_comb begin
-      a            = '0;
-      b            = '0;
-      first        = 1'b1;
-      negate       = 1'b0;
-      round_select = 2'd1;
-      unique case (1'b1)
-        lane_phase[2]: begin
-          a            = 22'(zn[I]);
-          b            = xn[J];
-          round_select = 2'd0;
-        end
-        lane_phase[3]: begin
-          a            = 22'(zn[J]);
-          b            = xn[I];
-          first        = 1'b0;
-          negate       = 1'b1;
-          round_select = 2'd0;
-        end
-        lane_phase[6]: begin
-          if (k == 2) begin
-            a     = 22'(b0[3][2]);
-            b     = xn[2];
-            first = 1'b0;
-          end else begin
-            a = 22'(k == 0 ? b1[2][0] : c1[2][0]);
-            b = zn[0];
-          end
-        end
-        lane_phase[7]: begin
-          if (k == 2) begin
-            a = 22'(c0[3][0]);
-            b = xn[0];
-          end else begin
-            a     = 22'(k == 0 ? b1[2][1] : c1[2][1]);
-            b     = zn[1];
-            first = 1'b0;
-          end
-        end
-        lane_phase[0]: begin
-          if (k == 2) begin
-            a     = 22'(c0[3][1]);
-            b     = xn[1];
-            first = 1'b0;
-          end else begin
-            a     = 22'(k == 0 ? b1[2][2] : c1[2][2]);
-            b     = zn[2];
-            first = 1'b0;
-          end
-        end
-        lane_phase[4]: begin
-          if (k == 0) begin
-            a            = sum_z;
-            b            = {1'b0, mass_weight};
-            negate       = 1'b1;
-            round_select = 2'd2;
-          end else if (k == 2) begin
-            a = 22'(b0[3][0]);
-            b = xn[0];
-          end
-        end
-        lane_phase[5]: begin
-          if (k == 2) begin
-            a     = 22'(b0[3][1]);
-            b     = xn[1];
-            first = 1'b0;
-          end
-        end
-        lane_phase[1]: begin
-          if (k == 1) begin
-            a            = sum_x;
-            b            = {1'b0, mass_weight};
-            negate       = 1'b1;
-            round_select = 2'd2;
-          end else if (k == 2) begin
-            a     = 22'(c0[4][2]);
-            b     = xn[2];
-            first = 1'b0;
-          end
-        end
-        default: ;
-      endcase
+      a = ({22{lane_phase[2]}} & 22'(zn[I]))
+        | ({22{lane_phase[3]}} & 22'(zn[J]))
+        | ({22{lane_phase[6]}} & 22'(k == 2 ? b0[3][2] : k == 0 ? b1[2][0] : c1[2][0]))
+        | ({22{lane_phase[7]}} & 22'(k == 2 ? c0[3][0] : k == 0 ? b1[2][1] : c1[2][1]))
+        | ({22{lane_phase[0]}} & 22'(k == 2 ? c0[3][1] : k == 0 ? b1[2][2] : c1[2][2]))
+        | ({22{lane_phase[4] && k == 0}} & sum_z)
+        | ({22{lane_phase[4] && k == 2}} & 22'(b0[3][0]))
+        | ({22{lane_phase[5] && k == 2}} & 22'(b0[3][1]))
+        | ({22{lane_phase[1] && k == 1}} & sum_x)
+        | ({22{lane_phase[1] && k == 2}} & 22'(c0[4][2]));
+      b = ({18{lane_phase[2]}} & xn[J])
+        | ({18{lane_phase[3]}} & xn[I])
+        | ({18{lane_phase[6]}} & (k == 2 ? xn[2] : zn[0]))
+        | ({18{lane_phase[7]}} & (k == 2 ? xn[0] : zn[1]))
+        | ({18{lane_phase[0]}} & (k == 2 ? xn[1] : zn[2]))
+        | ({18{lane_phase[4] && k == 0}} & {1'b0, mass_weight})
+        | ({18{lane_phase[4] && k == 2}} & xn[0])
+        | ({18{lane_phase[5] && k == 2}} & xn[1])
+        | ({18{lane_phase[1] && k == 1}} & {1'b0, mass_weight})
+        | ({18{lane_phase[1] && k == 2}} & xn[2]);
+      first = !(lane_phase[3] || lane_phase[0]
+                || (lane_phase[7] && k != 2)
+                || (lane_phase[6] && k == 2)
+                || (lane_phase[5] && k == 2)
+                || (lane_phase[1] && k == 2));
+      negate          = lane_phase[3] || (lane_phase[4] && k == 0) || (lane_phase[1] && k == 1);
+      round_select[1] = (lane_phase[4] && k == 0) || (lane_phase[1] && k == 1);
+      round_select[0] = !(lane_phase[2] || lane_phase[3]
+                          || (lane_phase[4] && k == 0)
+                          || (lane_phase[1] && k == 1));
     end
 
     settle_mac #(
@@ -400,65 +311,26 @@ module settle_frame (
     // lane 8: c1.x at 26..28, c1.y at 30..32
     // lane 9: b0.y at 30..32, c0.y at 33..35, a1.y at 36
     always_comb begin
-      a                = '0;
-      b                = '0;
-      first            = 1'b1;
-      round_select_low = 1'b0;
-      unique case (1'b1)
-        lane_phase[2]: begin
-          if (lane == 9) begin
-            a     = 22'(c0[4][1]);
-            b     = yn[1];
-            first = 1'b0;
-          end else begin
-            a = 22'(lane == 7 ? b1[3][0] : c1[3][0]);
-            b = xn[0];
-          end
-        end
-        lane_phase[3]: begin
-          if (lane == 9) begin
-            a     = 22'(c0[4][2]);
-            b     = yn[2];
-            first = 1'b0;
-          end else begin
-            a     = 22'(lane == 7 ? b1[3][1] : c1[3][1]);
-            b     = xn[1];
-            first = 1'b0;
-          end
-        end
-        lane_phase[4]: begin
-          if (lane == 9) begin
-            a                = sum_y;
-            b                = {1'b0, mass_weight};
-            round_select_low = 1'b1;
-          end else begin
-            a     = 22'(lane == 7 ? b1[3][2] : c1[3][2]);
-            b     = xn[2];
-            first = 1'b0;
-          end
-        end
-        lane_phase[6]: begin
-          a = 22'(lane == 7 ? b1[3][0] : lane == 8 ? c1[3][0] : b0[3][0]);
-          b = yn[0];
-        end
-        lane_phase[7]: begin
-          a     = 22'(lane == 7 ? b1[3][1] : lane == 8 ? c1[3][1] : b0[3][1]);
-          b     = yn[1];
-          first = 1'b0;
-        end
-        lane_phase[0]: begin
-          a     = 22'(lane == 7 ? b1[3][2] : lane == 8 ? c1[3][2] : b0[3][2]);
-          b     = yn[2];
-          first = 1'b0;
-        end
-        lane_phase[1]: begin
-          if (lane == 9) begin
-            a = 22'(c0[4][0]);
-            b = yn[0];
-          end
-        end
-        default: ;
-      endcase
+      a = ({22{lane_phase[2]}} & 22'(lane == 9 ? c0[4][1] : lane == 7 ? b1[3][0] : c1[3][0]))
+        | ({22{lane_phase[3]}} & 22'(lane == 9 ? c0[4][2] : lane == 7 ? b1[3][1] : c1[3][1]))
+        | ({22{lane_phase[4] && lane == 9}} & sum_y)
+        | ({22{lane_phase[4] && lane != 9}} & 22'(lane == 7 ? b1[3][2] : c1[3][2]))
+        | ({22{lane_phase[6]}} & 22'(lane == 7 ? b1[3][0] : lane == 8 ? c1[3][0] : b0[3][0]))
+        | ({22{lane_phase[7]}} & 22'(lane == 7 ? b1[3][1] : lane == 8 ? c1[3][1] : b0[3][1]))
+        | ({22{lane_phase[0]}} & 22'(lane == 7 ? b1[3][2] : lane == 8 ? c1[3][2] : b0[3][2]))
+        | ({22{lane_phase[1] && lane == 9}} & 22'(c0[4][0]));
+      b = ({18{lane_phase[2]}} & (lane == 9 ? yn[1] : xn[0]))
+        | ({18{lane_phase[3]}} & (lane == 9 ? yn[2] : xn[1]))
+        | ({18{lane_phase[4] && lane == 9}} & {1'b0, mass_weight})
+        | ({18{lane_phase[4] && lane != 9}} & xn[2])
+        | ({18{lane_phase[6]}} & yn[0])
+        | ({18{lane_phase[7]}} & yn[1])
+        | ({18{lane_phase[0]}} & yn[2])
+        | ({18{lane_phase[1] && lane == 9}} & yn[0]);
+      first = !(lane_phase[3] || lane_phase[7] || lane_phase[0]
+                || (lane_phase[2] && lane == 9)
+                || (lane_phase[4] && lane != 9));
+      round_select_low = lane_phase[4] && lane == 9;
     end
 
     settle_mac #(

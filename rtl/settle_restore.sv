@@ -153,40 +153,18 @@ module settle_restore (
       lane_phase <= phase_next;
     end
 
+    // AND-OR select on the one-hot phase, defined for any phase value before reset
     always_comb begin
-      a     = '0;
-      b     = '0;
-      first = 1'b1;
-      unique case (1'b1)
-        lane_phase[7]: begin
-          a = xn[8][k*18 +: 18];
-          b = shift_bx;
-        end
-        lane_phase[0]: begin
-          a     = yn[8][k*18 +: 18];
-          b     = shift_by;
-          first = 1'b0;
-        end
-        lane_phase[1]: begin
-          a = xn[8][k*18 +: 18];
-          b = shift_ax;
-        end
-        lane_phase[2]: begin
-          a     = yn[8][k*18 +: 18];
-          b     = shift_ay;
-          first = 1'b0;
-        end
-        lane_phase[3]: begin
-          a = xn[9][k*18 +: 18];
-          b = shift_cx;
-        end
-        lane_phase[4]: begin
-          a     = yn[8][k*18 +: 18];
-          b     = shift_cy;
-          first = 1'b0;
-        end
-        default: ;
-      endcase
+      a = ({18{lane_phase[7] || lane_phase[1]}} & xn[8][k*18 +: 18])
+        | ({18{lane_phase[0] || lane_phase[2] || lane_phase[4]}} & yn[8][k*18 +: 18])
+        | ({18{lane_phase[3]}} & xn[9][k*18 +: 18]);
+      b = ({18{lane_phase[7]}} & shift_bx)
+        | ({18{lane_phase[0]}} & shift_by)
+        | ({18{lane_phase[1]}} & shift_ax)
+        | ({18{lane_phase[2]}} & shift_ay)
+        | ({18{lane_phase[3]}} & shift_cx)
+        | ({18{lane_phase[4]}} & shift_cy);
+      first = !(lane_phase[0] || lane_phase[2] || lane_phase[4]);
     end
 
     settle_mac #(

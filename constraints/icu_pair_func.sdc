@@ -35,6 +35,16 @@ set_timing_derate -late  1.05 -net_delay
 set_case_analysis 0 [get_ports {c0_scan_mode c1_scan_mode}]
 set_case_analysis 0 [get_ports {c0_scan_en c1_scan_en}]
 
+# Bits 127 to 110 of a position word are tied low inside each copy, whose
+# view gives those pins no arc, so they are stated as the constants they are
+set zero_bits {}
+foreach copy {u_c0 u_c1} {
+    for {set bit 110} {$bit < 128} {incr bit} {
+        lappend zero_bits "$copy/pos_out_data\[$bit\]"
+    }
+}
+set_case_analysis 0 [get_pins $zero_bits]
+
 # ============================================================================
 # Loads and drivers
 # ============================================================================

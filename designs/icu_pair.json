@@ -121,7 +121,13 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=pair"
+      "+test=pair",
+      "+test=registers",
+      "+test=resets",
+      "+test=stream",
+      "+test=arith",
+      "+test=chain",
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

@@ -115,12 +115,6 @@ reason = "outside pins, each synchronized into every clock that uses it by two p
 
 [[crossing]]
 scheme = "other"
-from   = ["u_c0.pos_out_data", "u_c1.pos_out_data"]
-to     = ["c0_pos_out_data", "c1_pos_out_data"]
-reason = "bits 127 to 110 of a position word are tied to zero inside each copy, so its view gives them no arc; they carry no data"
-
-[[crossing]]
-scheme = "other"
 from   = ["c0_scan_en", "c1_scan_en"]
 modes  = ["shift"]
 reason = "scan_en is bounded to both clocks' scan flops by its own maximum delay of 4,176 ps; the tester holds it for several shift cycles around each capture"
@@ -130,3 +124,13 @@ scheme = "other"
 from   = ["c*_core_rst_n", "c*_fab_rst_n", "c*_net_rst_n"]
 modes  = ["shift"]
 reason = "shift mode bypasses the reset synchronizers; the tester holds the resets while it shifts"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Each copy draws the power of the ICU's own whole run on its frozen RTL
+# (40.3 mW at TT with the workload), given here so that the pair's drop
+# analysis does not wait on that run's report
+[power]
+macro_mw.icu = 40.337

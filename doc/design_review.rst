@@ -17,10 +17,11 @@ document keeps the result, with the test or run that covers each finding.
 
 The bench runs named below are those of the top-level testbench of ``icu``
 (workload, registers, resets, stream, shake, arith, chain, scan) and the run
-pair of the ``icu_pair`` bench. All of them pass. The timing items are to be
-covered by the flat timing of ``icu_pair`` at SS, TT and FF and by the
-sign-off runs of ``icu`` and ``icu_pair``. These have not been run yet, so
-an item marked not yet run is open.
+pair of the ``icu_pair`` bench, with its runs registers, resets, stream,
+arith, chain and scan over both copies. All of them pass. The timing items
+are covered by the flat timing of ``icu_pair`` at SS, TT and FF
+(runs/pair-signoff.rst) and by the whole sign-off runs of ``icu``
+(runs/second-routed.rst) and ``icu_pair``.
 
 
 2. Findings of the first review
@@ -88,8 +89,10 @@ The findings of the first review are listed below.
        10 ps. The south pins' minimum input delay is derived from the
        neighbour's earliest launch, so the flow of ``icu`` repairs the hold,
        and the south strip keeps room for hold buffers.
-     - Flat timing of ``icu_pair`` across the shared edge at SS, TT and FF.
-       Sign-off of ``icu_pair``. Not yet run.
+     - Flat timing of ``icu_pair`` across the shared edge at SS, TT and FF:
+       worst hold +125.2 ps at FF. The edge registers sit 3.1 ps apart on
+       one balanced tree, not on a branch of their own. Sign-off of
+       ``icu_pair`` times the edge on the views only.
    * - R6
      - The lane corrected along the new bond vector, because no memory held
        the old positions, so the result was not SHAKE and could not match a
@@ -202,7 +205,8 @@ The second review found the cases below in the fixed plan.
        south pins' minimum input delay. The timing of ``icu_pair`` applies it
        in both directions.
      - Flat timing of ``icu_pair`` at SS, TT and FF with the skew applied
-       both ways. Sign-off of ``icu_pair``. Not yet run.
+       both ways: worst hold +125.2 ps at FF with the north clock 25 ps
+       late, worst setup +292.3 ps at SS with it 25 ps early.
    * - S3
      - After copy 1 of two was reset and repeated step 7, the word of step 7
        from copy 0 had already passed. Copy 0's word of step 8 then met copy

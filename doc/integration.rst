@@ -65,8 +65,8 @@ The row count is even, so the rails at the north and south edges are the
 same net and join at the abutment. The vertical straps on M5, M7 and M9 lie
 at the same x offsets in all copies and join across the edge.
 
-The outline is twice as wide as it is tall. It is estimated at about 222 x
-111 um and is fixed at RTL freeze. The final outline is not yet set.
+The outline is twice as wide as it is tall, 320.76 x 160.38 um, fixed at
+RTL freeze from 53% utilization at the floorplan.
 
 In the pair of two copies that is signed off with the macro, the south copy's
 ports carry the prefix ``c0_`` and the north copy's ``c1_``.
@@ -166,28 +166,30 @@ its drop within 1% of each rail.
 
 The drop analysis of the macro assumes 3 mW for each of the four 256x128
 SRAMs, 2 mW for the 256x64 and 1 mW for the 64x28, 15 mW in all. The logic's
-power comes from the activity of the sustained workload of the testbench and
-is not yet measured.
+power comes from the activity of the sustained workload of the testbench,
+10.8 mW at TT in the whole sign-off run.
 
 
-8. Not yet measured
+8. Measured figures
 ===================
 
-None of the figures below has been measured. Each will be given here from the
-first run that produces it.
+The figures below are those of the routed build of the frozen RTL and its
+whole sign-off run, and of the pair built from its views. Figures inside the
+SRAMs rest on their typical views and are estimates.
 
-============================================== ===============================
-Figure                                         State
-============================================== ===============================
-Cell count and cell area                       not yet synthesized
-Outline and utilization                        not yet set
-Setup and hold slack at SS, TT and FF          not yet measured
-South pins' minimum input delay                not yet measured
-Insertion delay and skew of both clocks        not yet measured
-Shared-edge hold with 25 ps port skew          not yet measured
-Liberty against flat timing                    not yet measured
-Static IR drop of the macro and of the pair    not yet measured
-Power of the logic                             not yet measured
-SLVT share                                     not yet measured
-Step cycles at the stated load                 not yet measured
-============================================== ===============================
+============================================== ==========================================
+Figure                                         Value
+============================================== ==========================================
+Cell count                                     132,062 synthesized, 157,838 placed
+Outline and utilization                        320.76 x 160.38 um, 52.9% at the floorplan
+Setup slack at SS, TT and FF                   +20.8, +247.9 and +326.2 ps in mode func
+Hold slack at SS, TT and FF                    +23.4, +14.8 and +4.3 ps
+South pins' minimum input delay                -30 ps
+Insertion delay and skew of ``core_clk``       314.4 ps latest, 39.6 ps skew at SS
+Shared-edge hold with 25 ps port skew          +125.2 ps worst, at FF
+Liberty against flat timing                    boundary arcs within 1.2 ps
+Static IR drop of the macro                    1.61% VDD, 1.62% VSS at the BPAR SRAM
+Power at TT with the sustained workload        40.3 mW, of which 29.5 mW assumed for SRAMs
+SLVT share                                     11.5% of the routed cells
+Step cycles at the stated load                 3,158
+============================================== ==========================================

@@ -75,8 +75,9 @@ Level        Top module   Contents
 In ``icu_pair`` the south copy's ports carry the prefix ``c0_`` and the north
 copy's the prefix ``c1_``. The ring and chain outputs of ``c0`` join the ring
 and chain inputs of ``c1`` inside the pair. Each copy keeps its own clock,
-reset, AHB-Lite, scan and stream ports, because the pair's outline is the two
-outlines stacked. The pair's constraints name one clock ``core_clk`` on both
+reset, AHB-Lite, scan and stream ports. The two copies stand abutted inside a
+margin of 2.304 um, and each port of the pair lies on the pair's edge in line
+with its copy's pin. The pair's constraints name one clock ``core_clk`` on both
 copies' core clock ports, and apply between them the port skew of section
 15.2.
 
@@ -565,25 +566,25 @@ absorbed by pipelining.
 ========
 
 The cell count was estimated by unit before the RTL was written and is
-compared below with the first synthesis of the whole macro at 1.176 ns (the
-make target ``synth``, 132,399 cells, 30,226 of them registers, 20,298 um^2
-of cells). CONSTRAINT_LANES is 1, the setting nearest the specification's
+compared below with the synthesis of the whole macro at 1.176 ns of the
+frozen RTL (the make target ``synth``, 132,062 cells, 30,224 of them
+registers). CONSTRAINT_LANES is 1, the setting nearest the specification's
 size of about 50,000 cells, because the build is already above it with one
 lane. A second lane adds about 22,000 cells to the SHAKE/RATTLE engine.
 
 ================ ============================================ ========== ============
 Unit             Contents                                     Estimate   Synthesized
 ================ ============================================ ========== ============
-Integrator       Three-component kick and drift               10,000     21,231
-SETTLE           Pipeline and reciprocal square root          14,000     57,381
-SHAKE/RATTLE     One lane, scratch file, old bond vectors     18,000     31,404
-Datapath         Reduction, stream controller, bank arbiter,  4,500      11,131
+Integrator       Three-component kick and drift               10,000     21,583
+SETTLE           Pipeline and reciprocal square root          14,000     56,902
+SHAKE/RATTLE     One lane, scratch file, old bond vectors     18,000     31,301
+Datapath         Reduction, stream controller, bank arbiter,  4,500      11,116
                  memory wrappers
 Ring and chain   Two ring stages, chain edge registers        1,500      775
-Register block   AHB-Lite registers, synchronizers,           3,500      8,780
+Register block   AHB-Lite registers, synchronizers,           3,500      8,671
                  step controller, crossings
-Top level        Port buffers and ties                        none       1,697
-Total                                                         51,500     132,399
+Top level        Port buffers and ties                        none       1,714
+Total                                                         51,500     132,062
 ================ ============================================ ========== ============
 
 The chain edge registers are counted with the reduction unit. The three
@@ -856,30 +857,35 @@ at 100 MHz.
 ===========
 
 The targets of the specification are listed below with their measured
-values. None has been measured yet.
+values, from the routed build of the frozen RTL and its whole sign-off run
+(runs/second-routed.rst) unless the row says otherwise. Timing inside the
+SRAMs rests on their typical views and is an estimate.
 
-=============================================== ====================================== ==================
+=============================================== ====================================== ======================================
 Target                                          Value                                  Measured
-=============================================== ====================================== ==================
-Setup corner                                    SS, 0.63 V, 100 C, 5% OCV, SRAMs 10%   not yet measured
-Hold corners                                    SS and FF (0.77 V, 0 C)                not yet measured
-``core_clk``                                    850 MHz (1.176 ns)                     not yet measured
-``fab_clk``                                     500 MHz (2.000 ns)                     not yet measured
-Scan shift                                      100 MHz                                not yet measured
-Setup uncertainty                               35 ps core, 60 ps fabric               not yet measured
-Hold uncertainty                                8 ps                                   not yet measured
-Port budgets                                    West 530 ps, north and south 410 ps,   not yet measured
-                                                AHB-Lite 1.0 ns
-Clock insertion delay                           350 ps max                             not yet measured
-Clock skew                                      80 ps max                              not yet measured
-Utilization                                     53% at the start                       not yet measured
-Outline                                         Twice as wide as tall, fixed at freeze not yet measured
-Routing layers                                  Signals M1 to M7, power M8 and M9      not yet measured
-Static IR drop                                  3% per rail, 2% ``icu``, 1%            not yet measured
-                                                ``icu_pair``
-SLVT share                                      25% of cells max                       not yet measured
-Liberty at SS, TT, FF                           Boundary arcs within 10 ps of flat     not yet measured
-Step at the stated load                         3,300 cycles max                       not yet measured
-Iteration turnaround                            13 cycles max                          not yet measured
-Size                                            About 50,000 cells and six SRAMs       not yet measured
-=============================================== ====================================== ==================
+=============================================== ====================================== ======================================
+Setup corner                                    SS, 0.63 V, 100 C, 5% OCV, SRAMs 10%   Met in both modes at SS, TT and FF
+Hold corners                                    SS and FF (0.77 V, 0 C)                Met, worst +4.3 ps at FF
+``core_clk``                                    850 MHz (1.176 ns)                     Met
+``fab_clk``                                     500 MHz (2.000 ns)                     Met
+Scan shift                                      100 MHz                                Met (mode shift)
+Setup uncertainty                               35 ps core, 60 ps fabric               Applied
+Hold uncertainty                                8 ps                                   Applied
+Port budgets                                    West 530 ps, north and south 410 ps,   Met at ``icu``; at ``icu_pair``
+                                                AHB-Lite 1.0 ns                        output setup -120 ps and input hold
+                                                                                       -222 ps at SS, counted from the pair's
+                                                                                       clock ports (runs/pair-signoff.rst)
+Clock insertion delay                           350 ps max                             314.4 ps at SS
+Clock skew                                      80 ps max                              39.6 ps at SS
+Utilization                                     53% at the start                       52.9% at the floorplan
+Outline                                         Twice as wide as tall, fixed at freeze 320.76 x 160.38 um
+Routing layers                                  Signals M1 to M7, power M8 and M9      Met
+Static IR drop                                  3% per rail, 2% ``icu``, 1%            ``icu`` 1.61% VDD, 1.62% VSS;
+                                                ``icu_pair``                           ``icu_pair`` @PAIR_IR@
+SLVT share                                      25% of cells max                       11.5% of the routed cells
+Liberty at SS, TT, FF                           Boundary arcs within 10 ps of flat     Within 1.2 ps
+Step at the stated load                         3,300 cycles max                       3,158 cycles
+Iteration turnaround                            13 cycles max                          8 to 11 cycles by design (section 11),
+                                                                                       not measured by a run
+Size                                            About 50,000 cells and six SRAMs       132,062 synthesized cells, six SRAMs
+=============================================== ====================================== ======================================

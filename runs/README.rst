@@ -12,21 +12,28 @@ slack at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
 specification's uncertainty. Before the clock tree the clocks are ideal, so
 no hold figure exists. Area is the placed cell and macro area.
 
-======================= ============= ============ ========== ======== ========== ======== ==========
-Run                     Stage reached WNS (ps)     TNS (ps)   Hold     Overflow   DRC      Area (um2)
-======================= ============= ============ ========== ======== ========== ======== ==========
-first-synthesis         placement     +25.3        0          none     none       none     31,971
-trial-placement (synth) synthesis     -128.9 est.  -147,813   none     none       none     26,706
-trial-placement (gpl)   global place  -106.0       -13,899    none     none       none     30,074
-trial-placement (dpl)   placement     +18.6        0          none     none       none     30,224
-first-routed (place)    placement     +18.3        0          none     none       none     30,245
-first-routed (repair)   clock tree    +19.8        0          +7.7     none       none     31,006
-first-routed (grt)      global route  +12.0        0          +7.4     1 edge     none     31,266
-first-routed (drt)      GDS           +20.3        0          +6.4     1 edge     0        31,266
-first-routed (sign-off) sign-off      +28.3 SS     0 (func)   +5.6 FF  1 edge     running  31,266
-pair-layout             GDS           none         none       none     0          0        none
-pair-timing (edge)      flat timing   +257.8 SS    0          +106 FF  none       none     none
-======================= ============= ============ ========== ======== ========== ======== ==========
+========================= ============= ============ ========== ======== ========== ======== ==========
+Run                       Stage reached WNS (ps)     TNS (ps)   Hold     Overflow   DRC      Area (um2)
+========================= ============= ============ ========== ======== ========== ======== ==========
+first-synthesis           placement     +25.3        0          none     none       none     31,971
+trial-placement (synth)   synthesis     -128.9 est.  -147,813   none     none       none     26,706
+trial-placement (gpl)     global place  -106.0       -13,899    none     none       none     30,074
+trial-placement (dpl)     placement     +18.6        0          none     none       none     30,224
+first-routed (place)      placement     +18.3        0          none     none       none     30,245
+first-routed (repair)     clock tree    +19.8        0          +7.7     none       none     31,006
+first-routed (grt)        global route  +12.0        0          +7.4     1 edge     none     31,266
+first-routed (drt)        GDS           +20.3        0          +6.4     1 edge     0        31,266
+first-routed (sign-off)   sign-off      +28.3 SS     0 (func)   +5.6 FF  1 edge     running  31,266
+pair-layout               GDS           none         none       none     0          0        none
+pair-timing (edge)        flat timing   +257.8 SS    0          +106 FF  none       none     none
+second-routed (place)     placement     +29.1        0          none     none       none     30,073
+second-routed (repair)    clock tree    +19.3        0          +9.1     none       none     31,013
+second-routed (grt)       global route  +11.3        0          +6.8     1 edge     none     31,371
+second-routed (drt)       GDS           +9.2         0          +3.5     1 edge     0        31,371
+second-routed (sign-off)  sign-off      +20.8 SS     0          +4.3 FF  1 edge     0        31,205
+pair-signoff (edge)       flat timing   +292.3 SS    0          +125 FF  none       none     none
+pair-signoff (sign-off)   sign-off      -120.4 SS    -5,021     -222 SS  0          0        none
+========================= ============= ============ ========== ======== ========== ======== ==========
 
 The first-routed rows after placement come from the flow as committed with
 the clock tree and routing stages; its placement differs from the trial
@@ -54,4 +61,8 @@ first-routed.rst                        Routed, streamed and signed off once: th
 pair-layout.rst                         Two copies abutted; own tracks per copy cleared 386 DRC faults
 pair-timing.rst                         Shared edge met at SS, TT, FF with 25 ps skew; arcs within 1.2 ps
 shift-scan-enable.rst                   A cut of scan_en across clocks met setup but lost the crossing bound
+second-routed.rst                       Reset bypass cells, a bound on scan_en, dense straps over BPAR and
+                                        AND-OR selects in SETTLE: every design check of sign-off passes
+pair-signoff.rst                        Ports on the pair's die edge, six bench runs more; the pair's port
+                                        budgets count from its clock ports and miss
 ======================================= =============================================================

@@ -1,0 +1,85 @@
+.. ============================================================================
+.. pair-signoff.rst  Sign-off runs of two abutted ICUs
+.. ============================================================================
+
+#############
+Pair sign-off
+#############
+
+``signoff run signoff/icu_pair.toml -j 4`` was first run on the pair as
+laid out in the record of the pair's layout, on the views of the ICU routed
+from commit 473c969. The copies' SRAMs have typical views only, so the
+timing figures inside a copy are estimates.
+
+*****************************
+Ports on the die edge
+*****************************
+
+In the first run every port of the pair lay on the pin of its copy and the
+shared edge joined by abutment, so the level had no routed net. Extraction
+found none, and parasitics, slack, clocks, electrical, sdc, constrained,
+corners, exceptions, power, ir and routing stopped with an error.
+
+.. code-block:: text
+
+   ERROR parasitics   0 of 1 items passed, 12 s
+           error run: extraction found no routed net
+   ERROR routing      5 of 6 items passed, 38 s
+           error rules: the layout holds no routed net; give the database from after detailed routing
+
+The floorplan now stands the two copies inside a margin of 2.304 um, four
+times 0.576 um, which is a whole number of every signal layer's pitch, so
+the die-wide vertical tracks still meet the copies' pins. Each port lies on
+the die edge in line with its copy's pin, with the pin's layer, width and
+depth. The shared edge is unchanged: the copies abut with no gap, and the
+supply straps run from edge to edge. The router joins the 1,416 ports with
+3,272 um of wire on M4 and M5 in 22 s, with no violation.
+
+.. code-block:: text
+
+   copy     u_c0   R0   at    2.304    2.304  to  323.064  162.684
+   copy     u_c1   R0   at    2.304  162.684  to  323.064  323.064
+   ports    1416 on the die edge, in line with the pins of the copies
+
+********
+Findings
+********
+
+The second run timed the pair. Its findings and what followed are listed
+below.
+
+=========================== ==================================================================
+Check                       Finding and action
+=========================== ==================================================================
+gatesim                     Each copy runs as its RTL from a random or all-ones start, and
+                            Verilator stopped at time 0 on a ``unique case`` of SETTLE whose
+                            phase register had no reset. The 11 such selects became AND-OR
+                            selects (commit d907be1); the next run passed.
+constrained                 Bits 127 to 110 of the position words are tied low inside each
+                            copy, and the view gives them no arc. The pair's constraints now
+                            set case analysis 0 on those copy pins; the next run passed.
+crossings                   The reset synchronizers lie inside the copies, which this level
+                            sees as views, and scan_en in shift mode is bounded by its own
+                            maximum delay. Both are listed as crossings of scheme other.
+parasitics                  The 322 shared-edge nets join by abutment and have no wire of the
+                            pair's own, which the check reads as unrouted or open. Listed as
+                            a tool row; the flat timing of the pair covers these nets.
+electrical, port_buffers    Each port meets a copy's pin, and the check does not see the
+                            copy's own port buffers. Listed as a tool row.
+slack, output setup, hold   The pair has no register of its own, so its port budgets count
+                            from its clock ports, while the views' arcs include the copies'
+                            clock insertion (290 ps mean at SS). Listed with the figures.
+size                        The locked limits of the pair state no planned cell count.
+power, ir                   The copies' power comes from the ICU's own run, which had not
+                            ended; judged in the final run below.
+=========================== ==================================================================
+
+The run's slack lines are given below.
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.12036 ns (at least 0), u_c0/pos_out_data[42] to c0_pos_out_data[42]
+   fail hold/func/SS: -0.22165 ns (at least 0), c0_scan_in[14] to u_c0/scan_in[14]; 668 of 990 endpoints miss
+
+The ICU meets the same budgets in its own run, where they count from its
+mean clock arrival.

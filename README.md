@@ -17,62 +17,72 @@ density map: the four position and velocity SRAMs form the memory spine left
 of centre, TOPO and BPAR stand at the east band, and the ring pins sit at
 identical offsets on the north and south edges.
 
-**Status: not signed off.** The macro is routed with no router violation and
-streamed to GDS, and the pair of two abutted copies meets its shared edge at
-every corner. The first whole sign-off run of `icu` failed on shift-mode
-setup from `scan_en` (a first correction of the constraints was refused by
-the constrained check and taken out), static IR drop at the BPAR macro, a
-reset crossing that synthesis merged into the scan bypass multiplexer,
-unlisted crossings and unused port bits (listed since), and 11 SETTLE
-registers of the RTL check. What still misses stands in
-[signoff/pending](signoff/pending). The RTL is not frozen.
+**Status: not signed off.** The whole sign-off run of `icu` on the frozen
+RTL passed every check that judges the design, in both modes: timing at
+every corner, crossings, IR drop, design rules, LVS, equivalence, the bench,
+gate-level simulation, coverage and mutants. It failed only on pending rows
+that its fixes had emptied and on the run record, which needs a run with
+`--record`; a second whole run with it follows that record.
+The pair of two abutted copies is routed and streamed, meets its shared edge
+at every corner in flat timing, and its whole run fails where its port
+budgets count from its clock ports while the copies' views include their
+clock insertion, and on two checks that cannot judge an abutted level (see
+[signoff/pending](signoff/pending)).
+
+**RTL freeze.** The RTL is frozen at commit `d907be1`, with the outline of
+320.76 x 160.38 um (die width and height) that 53% utilization gave at the
+floorplan (52.9%). From here an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
 The figures below come from the runs named in each row (records in
 [runs/](runs/README.rst)). Layout figures are of the routed build of commit
-`dd60145` (same RTL as `cd2ae98`), sign-off figures of its first whole run.
+`d907be1` (runs/second-routed.rst), sign-off figures of its whole run.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in mode func at SS, TT and FF, worst +28.3 ps at SS; shift mode misses by 2.7 ns where its constraints carry `scan_en` across the clocks | sign-off slack, 33 of 36 items; runs/shift-scan-enable.rst |
-| Hold at FF (and SS, TT), 8 ps uncertainty | met, worst +5.6 ps at FF | sign-off slack |
+| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in modes func and shift at SS, TT and FF, worst +20.8 ps at SS in func, +115.9 ps in shift | sign-off slack, 36 of 36 items |
+| Hold at FF (and SS, TT), 8 ps uncertainty | met, worst +4.3 ps at FF | sign-off slack |
 | Step of the stated load within 3,300 cycles | 3,158 cycles (largest of four workload steps) | bench run workload |
-| About 50,000 placed cells (estimate) | 132,399 synthesized cells | `make synth`, runs/first-synthesis.rst |
+| About 50,000 placed cells (estimate) | 132,062 synthesized cells, 157,838 placed with the clock tree, repair and 12,715 hold buffers | `make synth`, sign-off size, doc/spec.rst section 12 |
 | Outline twice as wide as tall, 53% utilization | 320.76 x 160.38 um, 52.9% at the floorplan | `make floorplan` |
-| Clock insertion at most 350 ps, skew within 80 ps | 317.9 ps latest and 39.1 ps skew at SS over every register and SRAM clock pin; edge registers 1.7 ps apart | `scripts/clock_report.tcl`, runs/clock-tree.rst |
+| Clock insertion at most 350 ps, skew within 80 ps | 314.4 ps latest and 39.6 ps skew at SS over every register and SRAM clock pin; edge registers 3.1 ps apart | `scripts/clock_report.tcl`, runs/second-routed.rst |
 | Signals on M1 to M7, M8 and M9 for power | met; 0 router violations after detailed routing, which started with one gcell edge one track over its reduced capacity | `make layout`, runs/global-route.rst |
-| Static IR drop 2% for icu (3% per rail shared) | 2.43% VDD, 2.47% VSS, at BPAR | sign-off ir |
-| SLVT at most 25% of cells | 8.7% after placement | `make vt_mix` |
-| North and south pins at identical offsets and layers | 322 pairs and 203 edge straps aligned | `make pin_alignment` |
-| Two abutted copies meet setup and hold across the shared edge | worst hold +106.0 ps at FF, worst setup +257.8 ps at SS, with 25 ps of port skew either way | `scripts/pair_timing.tcl`, runs/pair-timing.rst |
+| Static IR drop 2% for icu (3% per rail shared) | 1.61% VDD, 1.62% VSS, at BPAR | sign-off ir |
+| SLVT at most 25% of cells | 11.5% of the routed cells | `scripts/vt_mix.tcl` |
+| North and south pins at identical offsets and layers | 322 pairs and 204 edge straps aligned | `make pin_alignment` |
+| Two abutted copies meet setup and hold across the shared edge | worst hold +125.2 ps at FF, worst setup +292.3 ps at SS, with 25 ps of port skew either way | `scripts/pair_timing.tcl`, runs/pair-signoff.rst |
 | Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.2 ps | `scripts/pair_timing.tcl` |
-| Full scan, 16 chains | 16 chains (15 x 1,874 on core_clk, 2,116 on fab_clk), all shift | `make scan_sim` |
+| Full scan, 16 chains | 16 chains (15 x 1,874 on core_clk, 2,116 on fab_clk), all shift in the routed netlist | `make scan_sim` |
 | No control output unknown after reset | 0 of 2,565 samples | `make xcheck` |
-| Coverage 90% of lines and branches | 98.7% lines, 97.7% branches | sign-off coverage |
-| Mutants 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | sign-off mutants, runs/bench-mutants.rst |
-| Netlist equal to the RTL | synthesis and final netlists equivalent; 11 SETTLE registers differ in the RTL check | sign-off equiv and rtl |
+| Coverage 90% of lines and branches | 98.5% of lines, 97.3% of branches | sign-off coverage |
+| Mutants 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 (`icu`); 28 of 30, 19 of 20 (`icu_pair`) | sign-off mutants |
+| Netlist equal to the RTL | synthesis and final netlists equivalent; RTL check passes | sign-off equiv and rtl |
 
 ## Closed and open
 
 Closed: the specification with its floorplan and clocking (doc/), the
-reference model (model/), the full RTL at full size (rtl/), the top-level and
-pair benches with eight and one runs, the constraints of both modes, the
-flow from synthesis to GDS with scan stitching, the clock tree and routing,
-the hand-off views, the pair's layout and flat timing, CI, and the review
+reference model (model/), the full RTL at full size (rtl/), frozen, the
+top-level bench with eight runs and the pair bench with seven, the
+constraints of both modes, the flow from synthesis to GDS with scan
+stitching, the clock tree and routing, the hand-off views, the pair's layout
+and flat timing, a whole sign-off run of each level, CI, and the review
 table with every finding of both reviews.
 
 Open:
 
-- Sign-off of both levels (signoff/pending lists each miss with its figure),
-  RTL freeze, and the hand-off release.
+- signoff/pending lists each item that misses, with its figure and cause.
 - The design is 2.6 times the estimate of about 50,000 cells. SETTLE alone is
   57,000 cells, since one water every eight cycles needs at least 16
   multipliers. It stays below the locked size bar of 150,000 synthesized
   cells. doc/spec.rst section 12 gives the split by unit and the causes.
-- The mutant figure meets its bar with no margin (26 of 30).
-- signoff/pending lists what is known to miss.
+- The global route leaves one gcell edge one track over its reduced
+  capacity, which the detailed route clears (runs/global-route.rst).
+- The pair's port budgets count from its clock ports while the copies'
+  views include about 290 ps of clock insertion, so its output setup and
+  input hold miss (runs/pair-signoff.rst).
 
 ## Use
 

@@ -273,8 +273,9 @@ Two findings were not taken, for the reasons given below.
      - At a higher level the hardened macro is a current sink at its supply
        pins, so the pair measures only the drop in its metal to those
        pins, and the shares of the levels add as the specification says. The
-       first drop figure of ``icu_pair`` must confirm this. If it includes
-       the macro's own drop, the split is taken up again.
+       first drop figure of ``icu_pair`` confirms this: 0.00% on both rails,
+       since its straps over the copies' M9 pins are its own supply pins
+       (runs/pair-signoff.rst).
    * - N2
      - A second constraint lane shortens the stated step by only about 3%.
      - The figure is recorded in the specification. The lane count stays the

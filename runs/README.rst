@@ -66,3 +66,7 @@ second-routed.rst                       Reset bypass cells, a bound on scan_en, 
 pair-signoff.rst                        Ports on the pair's die edge, six bench runs more; the pair's port
                                         budgets count from its clock ports and miss
 ======================================= =============================================================
+
+The file ``signoff.csv`` holds the main figures of the sign-off runs that
+were started with ``--record``; the sign-off command writes it, and its
+``record`` check compares later runs with it.

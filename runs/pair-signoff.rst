@@ -83,3 +83,62 @@ The run's slack lines are given below.
 
 The ICU meets the same budgets in its own run, where they count from its
 mean clock arrival.
+
+**********
+Final runs
+**********
+
+The whole run after the ports moved to the die edge judged every check of
+the pair on the routed pair of the frozen RTL's views. Its lines for the
+checks that no later change touched are given below.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 37 s
+   PASS  equiv        3 of 3 items passed, 40 s
+   PASS  rtl          3 of 3 items passed, 53 s
+   PASS  sdc          23 of 23 items passed, 132 s
+   PASS  lvs          7 of 7 items passed, 881 s
+   PASS  drc          3 of 3 items passed, 3256 s
+
+The changes after it (the AND-OR selects, the case analysis of the zero
+bits, the crossing entries, the six bench runs and the copies' power) were
+judged by runs of the other checks alone on the same layout, the last one
+with ``--record``. Its lines are given below, with the notes left out.
+
+.. code-block:: text
+
+   OPEN  size         0 of 1 items passed, 0 s
+   PASS  crossings    7 of 7 items passed, 142 s
+   PASS  power        6 of 6 items passed, 175 s
+   PASS  bench        13 of 13 items passed, 200 s
+   OPEN  parasitics   0 of 3 items passed, 202 s
+   OPEN  slack        29 of 36 items passed, 202 s
+   OPEN  electrical   12 of 13 items passed, 202 s
+   PASS  ir           2 of 2 items passed, 202 s
+   PASS  constrained  19 of 19 items passed, 221 s
+   PASS  gatesim      14 of 14 items passed, 224 s
+   PASS  mutants      2 of 2 items passed, 600 s
+   SIGNOFF PARTIAL icu_pair (not signed off): 20 passed; open: size, parasitics, slack, electrical
+
+The figures of the pair are listed below.
+
+=================================== =====================================
+Figure                              Value
+=================================== =====================================
+Output setup at SS                  -120.4 ps at ``c0_pos_out_data[42]``
+Input hold at SS, TT, FF            -221.7, -177.5, -155.3 ps at
+                                    ``c0_scan_in[14]``
+Static IR drop                      0.00% on both rails
+Power at TT                         80.7 mW, the two copies' own
+Mutants caught                      28 of 30, 19 of 20 (21 and 12 before
+                                    the six bench runs)
+Design rule violations              0
+=================================== =====================================
+
+The drop of the pair is nil because its supply pins are the straps over
+the copies' M9 pins, at which the analysis feeds the supply. By a reading of
+the RTL, not by a proof, the three surviving mutants reset or reload state that is cleared again at the start
+of each step before it is read (``u_topology`` pointers and SHAKE's
+``parameters``), or let the TOPO wrapper reload its read register in
+cycles in which no unit samples it.

@@ -30,7 +30,7 @@ second-routed (place)     placement     +29.1        0          none     none   
 second-routed (repair)    clock tree    +19.3        0          +9.1     none       none     31,013
 second-routed (grt)       global route  +11.3        0          +6.8     1 edge     none     31,371
 second-routed (drt)       GDS           +9.2         0          +3.5     1 edge     0        31,371
-second-routed (sign-off)  sign-off      +20.8 SS     0          +4.3 FF  1 edge     0        31,205
+second-routed (sign-off)  signed off    +20.8 SS     0          +4.3 FF  1 edge     0        31,205
 pair-signoff (edge)       flat timing   +292.3 SS    0          +125 FF  none       none     none
 pair-signoff (sign-off)   sign-off      -120.4 SS    -5,021     -222 SS  0          0        none
 ========================= ============= ============ ========== ======== ========== ======== ==========
@@ -62,7 +62,7 @@ pair-layout.rst                         Two copies abutted; own tracks per copy 
 pair-timing.rst                         Shared edge met at SS, TT, FF with 25 ps skew; arcs within 1.2 ps
 shift-scan-enable.rst                   A cut of scan_en across clocks met setup but lost the crossing bound
 second-routed.rst                       Reset bypass cells, a bound on scan_en, dense straps over BPAR and
-                                        AND-OR selects in SETTLE: every design check of sign-off passes
+                                        AND-OR selects in SETTLE: SIGNOFF PASS for icu
 pair-signoff.rst                        Ports on the pair's die edge, six bench runs more; the pair's port
                                         budgets count from its clock ports and miss
 ======================================= =============================================================

@@ -142,3 +142,26 @@ bank read, a bit of the energy rounding compare, the low bit of a SETTLE
 clamp constant and a low product bit of the integrator's scale. The control
 survivor holds ``b_req`` of the SHAKE engine at 0 in the logic of its
 ``filled`` flag, and was not examined further.
+
+4. Signed off
+=============
+
+With those rows taken out of the pending list (commit ff1c3a9), the same
+build was judged again by ``signoff run signoff/icu.toml -j 4 --record``, in
+117 minutes. Its figures equal those of the first run of this build, and it
+wrote them to ``runs/signoff.csv``. Its last lines are given below.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2219 s
+   PASS  ir           2 of 2 items passed, 4743 s
+   PASS  gatesim      16 of 16 items passed, 6267 s
+   PASS  mutants      2 of 2 items passed, 6979 s
+   PASS  drc          3 of 3 items passed, 7011 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS icu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The pending list still names the size against the estimate, the locked
+cell count, the one gcell edge over capacity at global route with the edge
+registers on the balanced tree, and the mutant margin; these are project
+items that no check of the run fails on.

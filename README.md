@@ -17,17 +17,16 @@ density map: the four position and velocity SRAMs form the memory spine left
 of centre, TOPO and BPAR stand at the east band, and the ring pins sit at
 identical offsets on the north and south edges.
 
-**Status: not signed off.** The whole sign-off run of `icu` on the frozen
-RTL passed every check that judges the design, in both modes: timing at
-every corner, crossings, IR drop, design rules, LVS, equivalence, the bench,
-gate-level simulation, coverage and mutants. It failed only on pending rows
-that its fixes had emptied and on the run record, which needs a run with
-`--record`; a second whole run with it follows that record.
-The pair of two abutted copies is routed and streamed, meets its shared edge
-at every corner in flat timing, and its whole run fails where its port
-budgets count from its clock ports while the copies' views include their
-clock insertion, and on two checks that cannot judge an abutted level (see
-[signoff/pending](signoff/pending)).
+**Status: `icu` signed off; `icu_pair` open.** The whole sign-off run of
+`icu` on the frozen RTL ends `SIGNOFF PASS icu: 28 passed`, in both modes:
+timing at every corner, crossings, IR drop, design rules, LVS, equivalence,
+the bench, gate-level simulation, coverage and mutants
+(runs/second-routed.rst). The pair of two abutted copies is routed and
+streamed and meets its shared edge at every corner in flat timing. Its own
+run stays open where its port budgets count from its clock ports while the
+copies' views include their clock insertion, on two checks that cannot
+judge an abutted level, and on a planned cell count that its locked limits
+lack (see [signoff/pending](signoff/pending)).
 
 **RTL freeze.** The RTL is frozen at commit `d907be1`, with the outline of
 320.76 x 160.38 um (die width and height) that 53% utilization gave at the
@@ -67,9 +66,9 @@ Closed: the specification with its floorplan and clocking (doc/), the
 reference model (model/), the full RTL at full size (rtl/), frozen, the
 top-level bench with eight runs and the pair bench with seven, the
 constraints of both modes, the flow from synthesis to GDS with scan
-stitching, the clock tree and routing, the hand-off views, the pair's layout
-and flat timing, a whole sign-off run of each level, CI, and the review
-table with every finding of both reviews.
+stitching, the clock tree and routing, the hand-off views, the sign-off of
+`icu`, the pair's layout, flat timing and whole sign-off run, CI, and the
+review table with every finding of both reviews.
 
 Open:
 

@@ -121,6 +121,9 @@ with ``--record``. Its lines are given below, with the notes left out.
    PASS  mutants      2 of 2 items passed, 600 s
    SIGNOFF PARTIAL icu_pair (not signed off): 20 passed; open: size, parasitics, slack, electrical
 
+Once the ICU's own run had ended with SIGNOFF PASS on the same GDS and
+RTL, the pair's levels check passed in a run of its own (1 of 1 items).
+
 The figures of the pair are listed below.
 
 =================================== =====================================

@@ -93,3 +93,9 @@ macro_mw.fakeram7_64x28 = 1.0
 [[goal]]
 figure = "bench_step_cycles"
 max = 3300
+
+# Outline fixed at RTL freeze: 320.76 x 160.38 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 51443
+max = 51444

@@ -1,6 +1,7 @@
 # Two abutted ICU copies: the specification's limits
 kind = "block"
 kit = "asap7"
+cells = 16
 
 # Clocks, functional mode
 [[timing.clock]]
@@ -81,3 +82,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
+
+# Two copies of the fixed outline, stacked, with at most the port margin
+[[goal]]
+figure = "die_area_um2"
+max = 105865

@@ -13,9 +13,31 @@
 create_clock -name core_clk -period 1176 [get_ports {c0_core_clk c1_core_clk}]
 create_clock -name fab_clk  -period 2000 [get_ports {c0_fab_clk c1_fab_clk}]
 
-set_clock_uncertainty -setup 35 [get_clocks core_clk]
-set_clock_uncertainty -setup 60 [get_clocks fab_clk]
-set_clock_uncertainty -hold   8 [get_clocks {core_clk fab_clk}]
+# Neighbouring copies may see core_clk up to 25 ps apart, either way. The
+# range reaches each copy's port on its own, so the shared edge is timed
+# with the skew both ways.
+set_clock_latency -source -early 0  [get_clocks core_clk]
+set_clock_latency -source -late  25 [get_clocks core_clk]
+
+# The node's tree delivers each clock to a copy's port ahead of the node's
+# own registers by the copy's mean register arrival, so that the copy's
+# registers line up with the node's. The port budgets therefore count from
+# virtual clocks that arrive that much after the clock ports. The ICU's
+# views stage measures the arrival at each corner.
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set corner $::env(SIGNOFF_CORNER)
+} else {
+    set corner $::env(CORNER)
+}
+source $::env(VIEWS_DIR)/icu_${corner}_arrival.tcl
+create_clock -name core_clk_node -period 1176
+create_clock -name fab_clk_node  -period 2000
+set_clock_latency -source $copy_arrival(core_clk) [get_clocks core_clk_node]
+set_clock_latency -source $copy_arrival(fab_clk)  [get_clocks fab_clk_node]
+
+set_clock_uncertainty -setup 35 [get_clocks {core_clk core_clk_node}]
+set_clock_uncertainty -setup 60 [get_clocks {fab_clk fab_clk_node}]
+set_clock_uncertainty -hold   8 [get_clocks {core_clk fab_clk core_clk_node fab_clk_node}]
 
 # ============================================================================
 # Variation
@@ -88,8 +110,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {c*_core_clk c*_f
 # Core clock ports
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
+set core_outside [list -clock core_clk_node]
 
 # west edge streams
 set_input_delay  {*}$core_outside -max 530 $west_inputs
@@ -115,7 +136,7 @@ set_output_delay {*}$core_outside -min 0   $core_scan_out
 # Fabric clock ports
 # ============================================================================
 
-set fab_outside [at_mean_arrival fab_clk]
+set fab_outside [list -clock fab_clk_node]
 
 # AHB-Lite and interrupt
 set_input_delay  {*}$fab_outside -max 1000 $ahb_inputs
@@ -136,10 +157,12 @@ set_output_delay {*}$fab_outside -min 0   $fab_scan_out
 # Handshake data is held stable until the two-flop synchronizer of the
 # other clock has passed its request, so one core period bounds the skew
 # between data and request. Hold is meaningless between unrelated clocks.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set core_clocks [get_clocks {core_clk core_clk_node}]
+set fab_clocks  [get_clocks {fab_clk fab_clk_node}]
+set_max_delay 1176 -ignore_clock_latency -from $core_clocks -to $fab_clocks
+set_max_delay 1176 -ignore_clock_latency -from $fab_clocks -to $core_clocks
+set_false_path -hold -from $core_clocks -to $fab_clocks
+set_false_path -hold -from $fab_clocks -to $core_clocks
 
 # The resets are asynchronous and enter reset synchronizers only, which
 # sample both edges as data. The clock at the port only starts their

@@ -13,9 +13,28 @@
 create_clock -name core_clk -period 10000 [get_ports {c0_core_clk c1_core_clk}]
 create_clock -name fab_clk  -period 10000 [get_ports {c0_fab_clk c1_fab_clk}]
 
-set_clock_uncertainty -setup 35 [get_clocks core_clk]
-set_clock_uncertainty -setup 60 [get_clocks fab_clk]
-set_clock_uncertainty -hold   8 [get_clocks {core_clk fab_clk}]
+# Neighbouring copies may see core_clk up to 25 ps apart, either way. The
+# range reaches each copy's port on its own, so the shared edge is timed
+# with the skew both ways.
+set_clock_latency -source -early 0  [get_clocks core_clk]
+set_clock_latency -source -late  25 [get_clocks core_clk]
+
+# As in functional mode, the port budgets count from virtual clocks that
+# arrive by the copy's mean register arrival after the clock ports
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set corner $::env(SIGNOFF_CORNER)
+} else {
+    set corner $::env(CORNER)
+}
+source $::env(VIEWS_DIR)/icu_${corner}_arrival.tcl
+create_clock -name core_clk_node -period 10000
+create_clock -name fab_clk_node  -period 10000
+set_clock_latency -source $copy_arrival(core_clk) [get_clocks core_clk_node]
+set_clock_latency -source $copy_arrival(fab_clk)  [get_clocks fab_clk_node]
+
+set_clock_uncertainty -setup 35 [get_clocks {core_clk core_clk_node}]
+set_clock_uncertainty -setup 60 [get_clocks {fab_clk fab_clk_node}]
+set_clock_uncertainty -hold   8 [get_clocks {core_clk fab_clk core_clk_node fab_clk_node}]
 
 # ============================================================================
 # Variation
@@ -88,8 +107,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {c*_core_clk c*_f
 # Core clock ports
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
+set core_outside [list -clock core_clk_node]
 
 # scan enable and chains
 set_input_delay  {*}$core_outside -max 3000 [get_ports {c0_scan_en c1_scan_en}]
@@ -116,7 +134,7 @@ set_input_delay  {*}$core_outside -min -30 $south_inputs
 # Fabric clock ports
 # ============================================================================
 
-set fab_outside [at_mean_arrival fab_clk]
+set fab_outside [list -clock fab_clk_node]
 
 # scan enable and chains
 set_input_delay  {*}$fab_outside -max 3000 -add_delay [get_ports {c0_scan_en c1_scan_en}]
@@ -138,10 +156,12 @@ set_output_delay {*}$fab_outside -min 0    $ahb_outputs
 
 # Clocks stay unrelated in shift mode, since no chain mixes them. The bound
 # is the functional one, so that the same layout meets both modes.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set core_clocks [get_clocks {core_clk core_clk_node}]
+set fab_clocks  [get_clocks {fab_clk fab_clk_node}]
+set_max_delay 1176 -ignore_clock_latency -from $core_clocks -to $fab_clocks
+set_max_delay 1176 -ignore_clock_latency -from $fab_clocks -to $core_clocks
+set_false_path -hold -from $core_clocks -to $fab_clocks
+set_false_path -hold -from $fab_clocks -to $core_clocks
 
 # scan_en is timed on both clocks, with the tester's 3,000 ps after either
 # edge. Its delay on one clock reaches the other clock's scan flops as a

@@ -35,7 +35,7 @@ $(eval $(call pair_stamp,$(TIMING_DIR),pair_timing,scripts/pair_timing.tcl flow/
 # Views of the macro
 # ============================================================================
 
-views: $(VIEWS_DIR)/icu.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/icu_$(corner).lib)
+views: $(VIEWS_DIR)/icu.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/icu_$(corner).lib $(VIEWS_DIR)/icu_$(corner)_arrival.tcl)
 
 # The timing views take the functional constraints with the layout's free
 # scan enable, less every set_driving_cell, whose cell would otherwise enter
@@ -57,6 +57,12 @@ $(VIEWS_DIR)/icu_%.lib: $(VIEWS_DIR)/icu.lef
 	$(VIEWS_ENV) VIEW=$* $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || \
 	    (tail -25 $(VIEWS_DIR)/views_$*.log; rm -f $@; exit 1)
 
+# Mean clock arrival, one corner a session, for the pair's port clocks
+$(VIEWS_DIR)/icu_%_arrival.tcl: $(VIEWS_DIR)/icu.lef constraints/icu_func.sdc
+	$(VIEWS_ENV) VIEW=arrival_$* $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_arrival_$*.log 2>&1 || \
+	    (tail -25 $(VIEWS_DIR)/views_arrival_$*.log; rm -f $@; exit 1)
+	grep '^arrival ' $(VIEWS_DIR)/views_arrival_$*.log
+
 # ============================================================================
 # Pair layout
 # ============================================================================
@@ -65,14 +71,15 @@ pair_floorplan: $(PAIR_OUT)/pair_floorplan.odb
 pair_route:     $(PAIR_OUT)/pair_routed.odb
 
 PAIR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=icu_pair BUILD_DIR=$(PAIR_OUT) NETLIST=$(PAIR_OUT)/synth.v \
-           COPY_LEF=$(VIEWS_DIR)/icu.lef COPY_LIB=$(VIEWS_DIR)/icu_SS.lib COPY_GDS=$(ICU_OUT)/final.gds
+           COPY_LEF=$(VIEWS_DIR)/icu.lef COPY_LIB=$(VIEWS_DIR)/icu_SS.lib COPY_GDS=$(ICU_OUT)/final.gds \
+           VIEWS_DIR=$(VIEWS_DIR) CORNER=SS
 
 $(PAIR_OUT)/pair_floorplan.odb: $(PAIR_OUT)/synth.v $(VIEWS_DIR)/icu.lef $(VIEWS_DIR)/icu_SS.lib $(PAIR_OUT)/stamps/pair_floorplan.sha
 	$(PAIR_ENV) $(PNR) -exit flow/pair_floorplan.tcl > $(PAIR_OUT)/pair_floorplan.log 2>&1 || \
 	    (tail -25 $(PAIR_OUT)/pair_floorplan.log; rm -f $@; exit 1)
 
 # The route stage also writes final.def, final.v and final.spef of the pair
-$(PAIR_OUT)/pair_routed.odb: $(PAIR_OUT)/pair_floorplan.odb $(PAIR_OUT)/stamps/pair_route.sha
+$(PAIR_OUT)/pair_routed.odb: $(PAIR_OUT)/pair_floorplan.odb $(VIEWS_DIR)/icu_SS_arrival.tcl $(PAIR_OUT)/stamps/pair_route.sha
 	$(PAIR_ENV) $(PNR) -exit flow/pair_route.tcl > $(PAIR_OUT)/pair_route.log 2>&1 || \
 	    (tail -25 $(PAIR_OUT)/pair_route.log; rm -f $@; exit 1)
 
@@ -104,7 +111,7 @@ define timing_part
 	    if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 endef
 
-$(TIMING_DIR)/edge_%.txt: $(PAIR_OUT)/pair_routed.odb $(VIEWS_DIR)/icu_%.lib $(TIMING_DIR)/stamps/pair_timing.sha
+$(TIMING_DIR)/edge_%.txt: $(PAIR_OUT)/pair_routed.odb $(VIEWS_DIR)/icu_%.lib $(VIEWS_DIR)/icu_%_arrival.tcl $(TIMING_DIR)/stamps/pair_timing.sha
 	$(call timing_part,$*,edge)
 
 $(TIMING_DIR)/arcs_view_%.txt: $(VIEWS_DIR)/icu_%.lib $(TIMING_DIR)/stamps/pair_timing.sha

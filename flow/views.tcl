@@ -4,7 +4,8 @@
 
 # One session writes the abstract, the netlist and the parasitics (VIEW =
 # layout); one session per corner writes that corner's Liberty (VIEW = SS,
-# TT or FF), so that no view takes another corner's delays.
+# TT or FF), so that no view takes another corner's delays, and one per
+# corner its mean clock arrival (VIEW = arrival_SS and so on).
 
 source flow/settings.tcl
 
@@ -14,11 +15,14 @@ set layout_db $::env(LAYOUT_DB)
 set views_sdc $::env(VIEWS_SDC)
 
 set corner_names [dict create SS slow TT typical FF fast]
+set arrival_corner ""
+regexp {^arrival_(.*)$} $view -> arrival_corner
 if {$view ne "layout"} {
-    if {![dict exists $corner_names $view]} {
-        error "VIEW is $view, not layout, SS, TT or FF"
+    set name [expr {$arrival_corner ne "" ? $arrival_corner : $view}]
+    if {![dict exists $corner_names $name]} {
+        error "VIEW is $view, not layout, SS, TT, FF or arrival_ with one of these"
     }
-    set stage_corners [list [dict get $corner_names $view]]
+    set stage_corners [list [dict get $corner_names $name]]
 }
 source flow/load.tcl
 file mkdir $views_dir
@@ -55,6 +59,38 @@ if {$view eq "layout"} {
     foreach corner [dict keys $corner_names] {
         write_spef $views_dir/${design}_$corner.spef
     }
+    exit
+}
+
+# ============================================================================
+# Mean clock arrival of one corner
+# ============================================================================
+
+# The node's tree must deliver each clock to a copy's port this much ahead
+# of the node's own registers. It is measured as the macro's own sign-off
+# measures it, with the functional constraints and their port drivers, and
+# the pair's constraints read it as the latency of their port clocks.
+if {$arrival_corner ne ""} {
+    set ::clock_tree_built 1
+    read_sdc constraints/icu_func.sdc
+    read_spef $views_dir/${design}_$arrival_corner.spef
+    set_propagated_clock [all_clocks]
+
+    set file [open $views_dir/${design}_${arrival_corner}_arrival.tcl w]
+    puts $file "# ============================================================================"
+    puts $file "# ${design}_${arrival_corner}_arrival.tcl  Mean register clock arrival, written by views.tcl"
+    puts $file "# ============================================================================"
+    puts $file ""
+    puts $file "# From $layout_db at $arrival_corner, in ps"
+    foreach clock {core_clk fab_clk} {
+        set mean [mean_clock_arrival $clock]
+        if {$mean <= 0.0} {
+            error "$clock has no measured arrival at $arrival_corner"
+        }
+        puts $file [format "set copy_arrival(%s) %.1f" $clock $mean]
+        puts [format "arrival  %-8s %s %7.1f ps" $clock $arrival_corner $mean]
+    }
+    close $file
     exit
 }
 

@@ -6,10 +6,14 @@ include = "signoff/icu_pair.limits.toml"
 design  = "designs/icu_pair.json"
 patience = 3
 
+# The build folder; a scratch build is judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/icu_pair/synth.v"
-def   = "build/icu_pair/final.def"
-gds   = "build/icu_pair/pair_final.gds"
+synth = "$build/icu_pair/synth.v"
+def   = "$build/icu_pair/final.def"
+gds   = "$build/icu_pair/pair_final.gds"
 
 # ============================================================================
 # Modes
@@ -18,10 +22,42 @@ gds   = "build/icu_pair/pair_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/icu_pair_func.sdc"]
+vars = { VIEWS_DIR = "$build/icu/views" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/icu_pair_shift.sdc"]
+vars = { VIEWS_DIR = "$build/icu/views" }
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# The node's registers, as seen at the pair's ports: the real clocks' period
+# and uncertainty in each mode
+[[timing.clock]]
+name           = "core_clk_node"
+modes          = ["func"]
+period_ns      = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = "fab_clk_node"
+modes          = ["func"]
+period_ns      = 2.0
+uncertainty_ns = [0.008, 0.060]
+
+[[timing.clock]]
+name           = "core_clk_node"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = "fab_clk_node"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.060]
 
 # ============================================================================
 # Ports
@@ -75,9 +111,9 @@ load_ff = 4
 # The hardened ICU; its views come from the ICU flow
 [[macro]]
 name = "icu"
-lef  = "build/icu/views/icu.lef"
-gds  = "build/icu/final.gds"
-lib  = { slow = "build/icu/views/icu_SS.lib", typical = "build/icu/views/icu_TT.lib", fast = "build/icu/views/icu_FF.lib" }
+lef  = "$build/icu/views/icu.lef"
+gds  = "$build/icu/final.gds"
+lib  = { slow = "$build/icu/views/icu_SS.lib", typical = "$build/icu/views/icu_TT.lib", fast = "$build/icu/views/icu_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

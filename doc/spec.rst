@@ -696,10 +696,15 @@ the activity of the sustained workload.
 ``core_clk`` enters at the middle of the east edge. A placed trunk of LVT
 buffers on M6 and M7, with double width and spacing, carries it about 111 um
 to the centre of the core, where the tree starts. The centre lies 55.6 um
-from both the north and the south edge, so one symmetric branch reaches both
-edge strips. The north and south edge registers hang on this branch and are
-matched within 10 ps of each other, because the shared edge has no common
-clock path between copies.
+from both the north and the south edge, so the balanced tree reaches both
+edge strips alike. The north and south edge registers must lie within 10 ps
+of each other and of the mean register arrival, and no north edge register
+may be clocked more than 10 ps ahead of that mean, because the shared edge
+has no common clock path between copies and the south pins' minimum input
+delay rests on that bound (section 15.2). The balanced tree meets these
+bounds at every corner, so no separate branch is built for the edge
+registers. The clock report of each layout checks them at SS, TT and FF and
+fails when one is missed.
 
 The insertion delay is at most 350 ps and the skew within 80 ps, at all
 register and macro clock pins, including the SRAM clock pins and the ring
@@ -711,13 +716,19 @@ registers and the idle integrator pipeline.
 The figures of the tree are listed below.
 
 ============================================== ============ ==================
-Figure                                         Target       Measured
+Figure                                         Target       Measured at SS
 ============================================== ============ ==================
-Insertion delay of ``core_clk``, SS            350 ps max   not yet measured
-Skew of ``core_clk``, SS                       80 ps max    not yet measured
-North against south edge registers             10 ps max    not yet measured
-Insertion delay of ``fab_clk``, SS             350 ps max   not yet measured
+Insertion delay of ``core_clk``                350 ps max   313.8 ps
+Skew of ``core_clk``                           80 ps max    38.7 ps
+North against south edge registers             10 ps max    1.8 ps
+Edge registers against the mean arrival        10 ps max    5.6 ps
+Earliest north edge register ahead of the mean 10 ps max    2.9 ps
+Insertion delay of ``fab_clk``                 350 ps max   211.9 ps
 ============================================== ============ ==================
+
+The measured figures come from the clock report (make clock_report) of the
+layout with the scan order by leaf (runs/scan-order.rst). At TT and FF the
+earliest north edge register leads the mean by 2.0 and 1.9 ps.
 
 
 ================
@@ -801,7 +812,7 @@ below.
 Term           Value        Basis                                         Measured
 ============== ============ ============================================= ==================
 t_cq + t_o     22.9 ps      SDFHx1 at FF, wire to the pin neglected       not yet measured
-L_N - L_m      -10 ps       Edge branch against the mean arrival          not yet measured
+L_N - L_m      -10 ps       Edge registers against the mean arrival       -2.9 ps SS, -1.9 ps FF
 d * L_N        17.5 ps      5% of the 350 ps insertion bound              not yet measured
 S              25 ps        Stated for chip integration                   .
 D_min          -30 ps       -29.6 ps, rounded down                        .
@@ -810,9 +821,12 @@ D_min          -30 ps       -29.6 ps, rounded down                        .
 The same value serves mode ``shift``, since hold does not depend on the
 period. The maximum input delay stays at 410 ps in both modes.
 
-The timing of ``icu_pair`` applies S in both directions between the two clock
-ports. The upper copy's port is taken S late for hold and S early for setup,
-so that each check across the shared edge sees the worse sign of the skew.
+The constraints of ``icu_pair`` give ``core_clk`` a source latency of 0 to
+S at each copy's clock port, so that each check across the shared edge sees
+the worse sign of the skew. The pair's port budgets count from virtual
+clocks whose latency is the copies' mean register arrival at each corner,
+which the views of ``icu`` carry, as the node's tree delivers the clock to
+each copy's port that much ahead of the node's own registers.
 The north pins keep a minimum output delay of 0, since the hold of the shared
 edge is repaired at the receiving copy.
 

@@ -163,6 +163,124 @@ detailed_placement
 check_placement -verbose
 
 # ============================================================================
+# Scan order by clock leaf
+# ============================================================================
+
+# Stitched by location before the tree, a chain changes leaf at every other
+# flop, and nearly every hop onto a later leaf needs hold buffers. Each
+# chain is now taken leaf by leaf: the flops of one leaf net follow each
+# other in their stitched order, and the leaf groups follow the mean
+# position of their flops in the chain. A leaf's flops on the outward and
+# the return half of a chain form two groups, so the chain still runs out
+# and back. The first and last flop stay, and the scan ports keep their nets.
+proc read_chains {file} {
+    set chains [dict create]
+    set listing [open $file]
+    foreach line [split [read $listing] \n] {
+        if {[llength $line] == 0} {
+            continue
+        }
+        if {[llength $line] != 3} {
+            error "$file: unreadable line '$line'"
+        }
+        lassign $line number clock name
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "$file: no flop $name"
+        }
+        dict lappend chains $number [list $clock $inst]
+    }
+    close $listing
+    return $chains
+}
+
+proc leaf_order {insts} {
+    set count  [llength $insts]
+    set middle [expr {$count / 2}]
+    set groups [dict create]
+    for {set index 1} {$index < $count - 1} {incr index} {
+        set leaf [[[lindex $insts $index] findITerm CLK] getNet]
+        dict lappend groups [list [$leaf getName] [expr {$index < $middle}]] $index
+    }
+    set ranked {}
+    dict for {key indices} $groups {
+        lappend ranked [list [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}] $indices]
+    }
+    set sequence [list 0]
+    foreach entry [lsort -real -index 0 $ranked] {
+        lappend sequence {*}[lindex $entry 1]
+    }
+    lappend sequence [expr {$count - 1}]
+    return $sequence
+}
+
+# A buffer or inverter that drove a scan input alone is left without a load
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr ::removed_buffers
+        set net $next
+    }
+}
+
+proc leaf_changes {insts} {
+    set changes 0
+    foreach from [lrange $insts 0 end-1] to [lrange $insts 1 end] {
+        if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+            incr changes
+        }
+    }
+    return $changes
+}
+
+set removed_buffers 0
+set chains [read_chains $build_dir/scan_chains.txt]
+set listing [open $build_dir/scan_order.txt w]
+dict for {number members} $chains {
+    set insts [lmap member $members { lindex $member 1 }]
+    set before [leaf_changes $insts]
+    set ordered [lmap index [leaf_order $insts] { lindex $insts $index }]
+    set old_nets {}
+    foreach previous [lrange $ordered 0 end-1] inst [lrange $ordered 1 end] {
+        set si [$inst findITerm SI]
+        set output [[$previous findITerm QN] getNet]
+        if {[$si getNet] ne $output} {
+            lappend old_nets [$si getNet]
+            $si disconnect
+            $si connect $output
+        }
+    }
+    foreach net [lsort -unique $old_nets] {
+        remove_unloaded $net
+    }
+    puts [format "scan     chain %2d  %5d flops, leaf changes %5d before, %4d after" \
+        $number [llength $ordered] $before [leaf_changes $ordered]]
+    foreach inst $ordered member $members {
+        puts $listing "$number [lindex $member 0] [$inst getName]"
+    }
+}
+close $listing
+puts "scan     $removed_buffers buffers and inverters left without a load removed"
+
+# ============================================================================
 # Reports
 # ============================================================================
 

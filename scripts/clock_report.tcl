@@ -15,6 +15,26 @@ foreach file [concat [cell_libs $corner] $macro_libs] {
     read_liberty $file
 }
 read_db $::env(LAYOUT_DB)
+
+# The bad input of the check: one north edge register is clocked straight
+# from the clock port, ahead of the tree
+if {[info exists ::env(EDGE_FAULT)]} {
+    set block [[[ord::get_db] getChip] getBlock]
+    set victim ""
+    foreach inst [$block getInsts] {
+        if {[string match u_ring_north.out_data* [$inst getName]]} {
+            set victim $inst
+            break
+        }
+    }
+    if {$victim eq ""} {
+        error "no north edge register to clock from the port"
+    }
+    set clock_pin [$victim findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet core_clk]
+    puts "fault    [$victim getName] clocked from the core_clk port"
+}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -141,10 +161,18 @@ foreach entry [lsort -index 0 $macros] {
     say [format "    %-24s %-9s %7.1f ps" $pin $clock $time]
 }
 
-# North against south edge registers of core_clk
+# Edge registers of core_clk against each other and against the mean
+# arrival of the registers, which the port budgets count from. The south
+# pins' minimum input delay assumes that no north edge register is clocked
+# more than edge_match ahead of that mean (the specification's section 15.2).
 say ""
 set core [dict get $times core_clk]
+set macro_pins [lmap entry $macros { lindex $entry 0 }]
+set register_times [lmap {pin time} $core { if {$pin in $macro_pins} continue; set time }]
+set core_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+say [format "mean arrival of the core_clk registers %.1f ps" $core_mean]
 set groups [dict create]
+set earliest [dict create]
 foreach {side ports direction} {
     south {ring_in_valid ring_in_data[*] red_in_valid red_in_data[*]} in
     north {ring_out_valid ring_out_data[*] red_out_valid red_out_data[*]} out
@@ -163,14 +191,27 @@ foreach {side ports direction} {
     }
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     dict set groups $side $mean
-    say [format "edge %-6s %5d registers %7.1f to %7.1f ps, mean %7.1f ps" $side [llength $values] \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+    dict set earliest $side [tcl::mathfunc::min {*}$values]
+    say [format "edge %-6s %5d registers %7.1f to %7.1f ps, mean %7.1f ps, %+5.1f ps from the mean arrival" \
+        $side [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
+        [expr {$mean - $core_mean}]]
+    if {abs($mean - $core_mean) > $edge_match} {
+        say [format "FAIL  %s edge registers %.1f ps from the mean arrival, over %d ps" $side \
+            [expr {abs($mean - $core_mean)}] $edge_match]
+        set failed 1
+    }
 }
 if {[dict size $groups] == 2} {
     set apart [expr {abs([dict get $groups north] - [dict get $groups south])}]
     say [format "edge registers north and south %.1f ps apart" $apart]
     if {$apart > $edge_match} {
         say [format "FAIL  edge registers %.1f ps apart, over %d ps" $apart $edge_match]
+        set failed 1
+    }
+    set lead [expr {$core_mean - [dict get $earliest north]}]
+    say [format "earliest north edge register %.1f ps ahead of the mean arrival" $lead]
+    if {$lead > $edge_match} {
+        say [format "FAIL  a north edge register is clocked %.1f ps ahead of the mean arrival, over %d ps" $lead $edge_match]
         set failed 1
     }
 }

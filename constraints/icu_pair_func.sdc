@@ -22,14 +22,20 @@ set_clock_latency -source -late  25 [get_clocks core_clk]
 # The node's tree delivers each clock to a copy's port ahead of the node's
 # own registers by the copy's mean register arrival, so that the copy's
 # registers line up with the node's. The port budgets therefore count from
-# virtual clocks that arrive that much after the clock ports. The ICU's
-# views stage measures the arrival at each corner.
-if {[info exists ::env(SIGNOFF_CORNER)]} {
-    set corner $::env(SIGNOFF_CORNER)
+# virtual clocks that arrive that much after the clock ports, as the ICU's
+# views stage measures it at each corner. Before the layout they count from
+# the ports, as a copy's own budgets do.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    if {[info exists ::env(SIGNOFF_CORNER)]} {
+        set corner $::env(SIGNOFF_CORNER)
+    } else {
+        set corner $::env(CORNER)
+    }
+    source $::env(VIEWS_DIR)/icu_${corner}_arrival.tcl
 } else {
-    set corner $::env(CORNER)
+    set copy_arrival(core_clk) 0.0
+    set copy_arrival(fab_clk)  0.0
 }
-source $::env(VIEWS_DIR)/icu_${corner}_arrival.tcl
 create_clock -name core_clk_node -period 1176
 create_clock -name fab_clk_node  -period 2000
 set_clock_latency -source $copy_arrival(core_clk) [get_clocks core_clk_node]

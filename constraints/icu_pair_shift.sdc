@@ -20,13 +20,19 @@ set_clock_latency -source -early 0  [get_clocks core_clk]
 set_clock_latency -source -late  25 [get_clocks core_clk]
 
 # As in functional mode, the port budgets count from virtual clocks that
-# arrive by the copy's mean register arrival after the clock ports
-if {[info exists ::env(SIGNOFF_CORNER)]} {
-    set corner $::env(SIGNOFF_CORNER)
+# arrive by the copy's mean register arrival after the clock ports, and
+# from the ports before the layout
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    if {[info exists ::env(SIGNOFF_CORNER)]} {
+        set corner $::env(SIGNOFF_CORNER)
+    } else {
+        set corner $::env(CORNER)
+    }
+    source $::env(VIEWS_DIR)/icu_${corner}_arrival.tcl
 } else {
-    set corner $::env(CORNER)
+    set copy_arrival(core_clk) 0.0
+    set copy_arrival(fab_clk)  0.0
 }
-source $::env(VIEWS_DIR)/icu_${corner}_arrival.tcl
 create_clock -name core_clk_node -period 10000
 create_clock -name fab_clk_node  -period 10000
 set_clock_latency -source $copy_arrival(core_clk) [get_clocks core_clk_node]

@@ -22,6 +22,56 @@ detailed_route -output_drc $build_dir/pair_route_drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
     -verbose 1
 
+# ============================================================================
+# Shared edge
+# ============================================================================
+
+# Each net of the shared edge joins a north pin of the south copy to the
+# south pin of the north copy that it touches, and the router adds no wire.
+# A wire on the pins' own layer from one pin's centre to the other's lies
+# on metal that the copies already carry, and gives extraction the net.
+proc pin_layer {iterm} {
+    set layers [lsort -unique [lmap box [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] { [$box getTechLayer] getName }]]
+    if {[llength $layers] != 1} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has shapes on [llength $layers] layers"
+    }
+    return [[[ord::get_db] getTech] findLayer [lindex $layers 0]]
+}
+
+set edge_nets 0
+foreach net [[block] getNets] {
+    set iterms [$net getITerms]
+    if {[llength [$net getBTerms]] > 0 || [llength $iterms] != 2} {
+        continue
+    }
+    set pins [lsort -index 0 [lmap iterm $iterms { list [[$iterm getInst] getName] $iterm }]]
+    if {[lmap pin $pins { lindex $pin 0 }] ne {u_c0 u_c1}} {
+        continue
+    }
+    lassign [lmap pin $pins { lindex $pin 1 }] south north
+    set layer [pin_layer $south]
+    if {[[pin_layer $north] getName] ne [$layer getName]} {
+        error "[$net getName] joins pins on two layers"
+    }
+    set low  [$south getBBox]
+    set high [$north getBBox]
+    if {[$low yMax] != [$high yMin] || [$low xMin] != [$high xMin] || [$low xMax] != [$high xMax]} {
+        error "[$net getName]: the pins of the shared edge do not touch face to face"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set x [expr {([$low xMin] + [$low xMax]) / 2}]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x [expr {([$low yMin] + [$low yMax]) / 2}]
+    $encoder addPoint $x [expr {([$high yMin] + [$high yMax]) / 2}]
+    $encoder end
+    incr edge_nets
+}
+puts "edge     $edge_nets nets of the shared edge drawn over their pins"
+
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $build_dir/pair_$net.rpt
 }

@@ -145,3 +145,78 @@ the RTL, not by a proof, the three surviving mutants reset or reload state that 
 of each step before it is read (``u_topology`` pointers and SHAKE's
 ``parameters``), or let the TOPO wrapper reload its read register in
 cycles in which no unit samples it.
+
+*******************************************
+Port clocks, shared-edge wires, port buffers
+*******************************************
+
+Three changes followed, each judged by a run of the checks that it touches
+on the routed pair, with its own output folder.
+
+Port budgets. The pair's budgets counted from its clock ports, while each
+copy's view carries its clock insertion. The views stage now measures the
+ICU's mean register arrival at each corner in a session of its own, with
+the functional constraints and their port drivers, as the macro's own
+sign-off measures it. The pair's constraints read it as the source latency
+of two virtual clocks, ``core_clk_node`` and ``fab_clk_node``, from which
+every port budget counts, since the node's tree delivers each clock to a
+copy's port that much ahead of its own registers. The shared edge stays
+timed from the real clock ports. ``core_clk`` also carries a source latency
+of 0 to 25 ps, the skew between neighbouring copies, so that the edge is
+timed with the skew both ways. The command refused that latency on the
+ports (``set a source latency on the clock, not on a pin or port``), so it
+stands on the clock. Each copy's clock reaches only its own port, so the
+range still applies to the two ports apart.
+
+.. code-block:: text
+
+   arrival  core_clk SS   290.4 ps     arrival  fab_clk  SS   208.0 ps
+   arrival  core_clk TT   220.6 ps     arrival  fab_clk  TT   157.4 ps
+   arrival  core_clk FF   182.1 ps     arrival  fab_clk  FF   129.5 ps
+   PASS  slack        36 of 36 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  clocks       2 of 2 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+
+The worst hold of the pair is now +1.9 ps at FF, at ``c0_scan_in[14]``,
+whose path would have 26.9 ps without the 25 ps of skew.
+
+Shared edge. The pair's route stage now draws each of the 322 shared-edge
+nets as a wire on its pins' layer (M5 or M7) from the centre of the south
+copy's pin to the centre of the north copy's pin, over metal that both
+copies already carry. Extraction then annotates every net.
+
+.. code-block:: text
+
+   edge     322 nets of the shared edge drawn over their pins
+   PASS  routing      6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+
+Port buffers. The check names 1,374 of the 1,416 ports of the pair, and its
+port lines show each of them meeting exactly one pin of a copy, which this
+level sees as its view. ``make port_buffers`` checks the copy's side on the
+macro's final database: every signal port of the ICU reaches a buffer or
+inverter first, is tied low, or is read by nothing. It refuses the
+synthesized netlist, which has no port buffers (486 ports bare). The node
+puts no cell between copies, so the row stays as a tool row.
+
+.. code-block:: text
+
+   port buffers of build/icu/final.odb
+      987 ports reach a buffer or inverter first
+       18 output ports are tied
+       25 input ports are read by nothing
+        0 ports meet other logic first
+
+============================== ========================= =========================
+Figure                         Before                    After
+============================== ========================= =========================
+Output setup at SS             -120.4 ps                 +145.0 ps
+Worst hold (SS, TT, FF)        -221.7 ps at SS           +1.9 ps at FF
+Shared-edge nets without       322                       0
+parasitics
+Open rows of the pair          size, parasitics, slack   port_buffers (tool)
+                               (2), port_buffers
+============================== ========================= =========================

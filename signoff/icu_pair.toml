@@ -160,13 +160,3 @@ scheme = "other"
 from   = ["c*_core_rst_n", "c*_fab_rst_n", "c*_net_rst_n"]
 modes  = ["shift"]
 reason = "shift mode bypasses the reset synchronizers; the tester holds the resets while it shifts"
-
-# ============================================================================
-# Power
-# ============================================================================
-
-# Each copy draws the power of the ICU's own whole run on its frozen RTL
-# (40.3 mW at TT with the workload), given here so that the pair's drop
-# analysis does not wait on that run's report
-[power]
-macro_mw.icu = 40.337

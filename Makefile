@@ -62,10 +62,11 @@ $(eval $(call stamp_rule,finish,flow/finish.tcl tools/hooks/finish.tcl $(FLOW_CO
 $(eval $(call stamp_rule,gds,flow/gds.py))
 $(eval $(call stamp_rule,clock_report,scripts/clock_report.tcl flow/settings.tcl $(SDC)))
 $(eval $(call stamp_rule,picture,flow/picture.tcl))
+$(eval $(call stamp_rule,picture_units,flow/picture_units.tcl flow/settings.tcl))
 $(eval $(call stamp_rule,equivalence,tools/equivalence.tcl))
 
 .PHONY: FORCE all tools synth floorplan grid scan global_place stitch place picture equivalence \
-        cts repair global_route detail_route finish gds layout clock_report signoff_icu picture_final \
+        cts repair global_route detail_route finish gds layout clock_report clock_report_bad signoff_icu picture_final picture_units \
         check_floorplan check_floorplan_bad early_icu early_icu_pair ci clean
 
 all: place
@@ -162,6 +163,18 @@ $(OUT)/clock_report_%.txt: $(OUT)/final.odb $(STAMPS)/clock_report.sha
 	    status=$$?; grep '^PASS\|^FAIL' $(OUT)/clock_report_$*.log; \
 	    if [ $$status -ne 0 ]; then mv $@ $(OUT)/clock_report_$*.failed; exit 1; fi
 
+# The check must refuse a layout whose north edge register is clocked from
+# the port, far ahead of the tree
+clock_report_bad: $(OUT)/final.odb
+	mkdir -p $(OUT)/clock_report_bad
+	BUILD_DIR=$(OUT)/clock_report_bad LAYOUT_DB=$(OUT)/final.odb SPEF_FILE=$(OUT)/final.spef CORNER=SS EDGE_FAULT=1 \
+	    $(PNR) -exit scripts/clock_report.tcl > $(OUT)/clock_report_bad/clock_report.log 2>&1; \
+	    status=$$?; grep '^FAIL' $(OUT)/clock_report_bad/clock_report.log; \
+	    if [ $$status -eq 0 ]; then echo "clock_report_bad: FAIL  the check passed a north edge register ahead of the tree"; exit 1; fi; \
+	    if ! grep -q '^FAIL  a north edge register is clocked' $(OUT)/clock_report_bad/clock_report.log; then \
+	        echo "clock_report_bad: FAIL  the early edge register was not reported"; exit 1; fi; \
+	    echo "clock_report_bad: PASS  the check refused the early edge register"
+
 # The whole sign-off of the macro, both modes, on this build folder
 signoff_icu: $(OUT)/final.gds
 	signoff run signoff/icu.toml -j 4 -D build=$(BUILD)
@@ -177,6 +190,13 @@ picture_final: $(OUT)/final.png
 $(OUT)/final.png: $(OUT)/final.odb $(STAMPS)/picture.sha
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/final.def IMAGE_FILE=$@ \
 	    openroad -no_init -exit flow/picture.tcl > $(OUT)/picture_final.log 2>&1 || (tail -25 $(OUT)/picture_final.log; exit 1)
+
+# Placement by unit for the README; the viewer needs its window
+picture_units: $(OUT)/units.png
+
+$(OUT)/units.png: $(OUT)/final.odb $(STAMPS)/picture_units.sha
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/final.def IMAGE_FILE=$@ \
+	    openroad -no_init -gui -exit flow/picture_units.tcl > $(OUT)/picture_units.log 2>&1 || (tail -25 $(OUT)/picture_units.log; exit 1)
 
 # ============================================================================
 # Checks
@@ -238,9 +258,13 @@ FORCE:
 # Edge pins and Vt mix of the placed macro
 # ============================================================================
 
-# Edge pins and straps of the placed macro, for abutment
-pin_alignment: $(OUT)/placed.odb
-	LAYOUT=$(OUT)/placed.def REPORT_FILE=$(OUT)/pin_alignment.txt \
+# The layout stage that the pin, Vt and utilization checks read: placed
+# while the layout is worked on, final for sign-off and hand-off
+CHECK_STAGE ?= placed
+
+# Edge pins and straps of the macro, for abutment
+pin_alignment: $(OUT)/$(CHECK_STAGE).odb
+	LAYOUT=$(OUT)/$(CHECK_STAGE).def REPORT_FILE=$(OUT)/pin_alignment.txt \
 	    openroad -no_init -exit scripts/pin_alignment.tcl > $(OUT)/pin_alignment.log 2>&1; \
 	    status=$$?; grep '^pin_alignment: ' $(OUT)/pin_alignment.log || echo "pin_alignment: FAIL  see $(OUT)/pin_alignment.log"; exit $$status
 
@@ -252,12 +276,57 @@ pin_alignment_bad:
 	    if [ $$status -eq 0 ]; then echo "pin_alignment passed a moved pin"; exit 1; fi; \
 	    grep -q '^  ring_out_data\[1\] / ring_in_data\[1\]: x offset' $(OUT)/pin_alignment_bad.log
 
-# SLVT share and utilization of the placed macro
-vt_mix: $(OUT)/placed.odb
-	LAYOUT=$(OUT)/placed.def openroad -no_init -exit scripts/vt_mix.tcl > $(OUT)/vt_mix.log 2>&1; \
+# A buffer behind every signal port of the macro, where the pair's sign-off
+# sees only the copy's view
+port_buffers: $(OUT)/final.odb
+	LAYOUT_DB=$(OUT)/final.odb REPORT_FILE=$(OUT)/port_buffers.txt $(PNR) -exit scripts/port_buffers.tcl \
+	    > $(OUT)/port_buffers.log 2>&1; status=$$?; grep '^port_buffers: ' $(OUT)/port_buffers.log \
+	    || echo "port_buffers: FAIL  see $(OUT)/port_buffers.log"; exit $$status
+
+# The check must refuse the synthesized netlist, which has no port buffers
+port_buffers_bad: $(OUT)/synth.v
+	NETLIST=$(OUT)/synth.v REPORT_FILE=$(OUT)/port_buffers_bad.txt $(PNR) -exit scripts/port_buffers.tcl \
+	    > $(OUT)/port_buffers_bad.log 2>&1; status=$$?; grep '^port_buffers: ' $(OUT)/port_buffers_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "port_buffers_bad: FAIL  the check passed a netlist without port buffers"; exit 1; fi; \
+	    if ! grep -q '^port_buffers: FAIL' $(OUT)/port_buffers_bad.log; then \
+	        echo "port_buffers_bad: FAIL  the check stopped without a verdict"; exit 1; fi; \
+	    echo "port_buffers_bad: PASS  the check refused the synthesized netlist"
+
+# Hold buffers of the final layout by path class
+hold_buffers: $(OUT)/final.odb
+	LAYOUT_DB=$(OUT)/final.odb REPORT_FILE=$(OUT)/hold_buffers.txt $(PNR) -exit scripts/hold_buffers.tcl \
+	    > $(OUT)/hold_buffers.log 2>&1 || (tail -25 $(OUT)/hold_buffers.log; exit 1)
+	cat $(OUT)/hold_buffers.txt
+
+# SLVT share and utilization of the macro
+vt_mix: $(OUT)/$(CHECK_STAGE).odb
+	LAYOUT=$(OUT)/$(CHECK_STAGE).def openroad -no_init -exit scripts/vt_mix.tcl > $(OUT)/vt_mix.log 2>&1; \
 	    status=$$?; grep '^vt_mix: ' $(OUT)/vt_mix.log || echo "vt_mix: FAIL  see $(OUT)/vt_mix.log"; exit $$status
 
-.PHONY: pin_alignment pin_alignment_bad vt_mix
+.PHONY: pin_alignment pin_alignment_bad vt_mix port_buffers port_buffers_bad hold_buffers
+
+# ============================================================================
+# Hand-off and sign-off of every level
+# ============================================================================
+
+# The constraints of each mode as the integrator reads them
+$(OUT)/handoff_%.sdc: $(OUT)/final.odb constraints/icu_%.sdc scripts/handoff_sdc.tcl
+	LAYOUT_DB=$(OUT)/final.odb SPEF_FILE=$(OUT)/final.spef MODE=$* SDC_OUT=$@ \
+	    $(PNR) -exit scripts/handoff_sdc.tcl > $(OUT)/handoff_$*.log 2>&1 || (tail -25 $(OUT)/handoff_$*.log; rm -f $@; exit 1)
+
+# GDS, LEF, Liberty, netlist, SPEF, SDC and the pin alignment of the macro,
+# with a manifest, in $(BUILD)/handoff
+handoff: $(OUT)/final.gds views $(OUT)/handoff_func.sdc $(OUT)/handoff_shift.sdc
+	$(MAKE) DESIGN=icu CHECK_STAGE=final pin_alignment
+	scripts/handoff.sh $(BUILD) $(BUILD)/handoff
+
+# Both levels from this build folder to GDS, their whole sign-off runs and
+# the project's own checks, with a summary; SIGNOFF_FLAGS may add --release
+# or --record. From a clean checkout, build/ starts empty.
+signoff:
+	BUILD=$(BUILD) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" MAKE="$(MAKE)" scripts/signoff_levels.sh
+
+.PHONY: handoff signoff
 
 # Hand-off views, the abutted pair and its flat timing
 include flow/pair.mk

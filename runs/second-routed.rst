@@ -161,6 +161,9 @@ wrote them to ``runs/signoff.csv``. Its last lines are given below.
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS icu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The placement density of this build over its routed outline is kept in
+runs/images/second_routed_density.png.
+
 The pending list still names the size against the estimate, the locked
 cell count, the one gcell edge over capacity at global route with the edge
 registers on the balanced tree, and the mutant margin; these are project

@@ -10,12 +10,13 @@ reduction chain. The node's 256-bit position ring crosses every copy from
 south to north through two register stages. A host drives each copy over
 AHB-Lite on the east edge. Eight copies stand in a column by abutment.
 
-![Routed ICU, placement density over the routed macro](doc/images/icu_routed.png)
+![Placed ICU, cells coloured by unit](doc/images/icu_units.png)
 
-The picture shows the routed macro (320.76 x 160.38 um) as a placement
-density map: the four position and velocity SRAMs form the memory spine left
-of centre, TOPO and BPAR stand at the east band, and the ring pins sit at
-identical offsets on the north and south edges.
+The picture shows the routed macro (320.76 x 160.38 um) with its cells
+coloured by unit (`make picture_units`): the four position and velocity
+SRAMs form the memory spine left of centre, with the streams and integrator
+around it, SHAKE/RATTLE to the north-west, SETTLE over the east half, and
+TOPO and BPAR at the east band.
 
 **Status: `icu` signed off; `icu_pair` open.** The whole sign-off run of
 `icu` on the frozen RTL ends `SIGNOFF PASS icu: 28 passed`, in both modes:

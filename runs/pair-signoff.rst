@@ -185,14 +185,16 @@ whose path would have 26.9 ps without the 25 ps of skew.
 Shared edge. The pair's route stage now draws each of the 322 shared-edge
 nets as a wire on its pins' layer (M5 or M7) from the centre of the south
 copy's pin to the centre of the north copy's pin, over metal that both
-copies already carry. Extraction then annotates every net.
+copies already carry. Extraction then annotates every net, and the merged GDS keeps clean of
+design rules and LVS.
 
 .. code-block:: text
 
    edge     322 nets of the shared edge drawn over their pins
    PASS  routing      6 of 6 items passed
    PASS  parasitics   3 of 3 items passed
-   PASS  lvs          7 of 7 items passed
+   PASS  lvs          7 of 7 items passed, 787 s
+   PASS  drc          3 of 3 items passed, 2763 s
 
 Port buffers. The check names 1,374 of the 1,416 ports of the pair, and its
 port lines show each of them meeting exactly one pin of a copy, which this

@@ -227,7 +227,7 @@ early_icu: $(OUT)/global_place.odb
 	signoff run signoff/icu.toml -j 4 --early $(OUT)/global_place.def
 
 early_icu_pair: $(OUT)/synth.v
-	signoff run signoff/icu_pair.toml -j 4 --early $(OUT)/synth.v
+	signoff run signoff/icu_pair.toml -j 4 -D port_clocks=ports --early $(OUT)/synth.v
 
 # ============================================================================
 # CI and housekeeping

@@ -24,17 +24,19 @@ set_clock_latency -source -late  25 [get_clocks core_clk]
 # registers line up with the node's. The port budgets therefore count from
 # virtual clocks that arrive that much after the clock ports, as the ICU's
 # views stage measures it at each corner. Before the layout they count from
-# the ports, as a copy's own budgets do.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+# the ports, as a copy's own budgets do (PORT_CLOCKS = ports).
+if {$::env(PORT_CLOCKS) eq "views"} {
     if {[info exists ::env(SIGNOFF_CORNER)]} {
         set corner $::env(SIGNOFF_CORNER)
     } else {
         set corner $::env(CORNER)
     }
     source $::env(VIEWS_DIR)/icu_${corner}_arrival.tcl
-} else {
+} elseif {$::env(PORT_CLOCKS) eq "ports"} {
     set copy_arrival(core_clk) 0.0
     set copy_arrival(fab_clk)  0.0
+} else {
+    error "PORT_CLOCKS is $::env(PORT_CLOCKS), not views or ports"
 }
 create_clock -name core_clk_node -period 1176
 create_clock -name fab_clk_node  -period 2000

@@ -21,17 +21,19 @@ set_clock_latency -source -late  25 [get_clocks core_clk]
 
 # As in functional mode, the port budgets count from virtual clocks that
 # arrive by the copy's mean register arrival after the clock ports, and
-# from the ports before the layout
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+# from the ports before the layout (PORT_CLOCKS = ports)
+if {$::env(PORT_CLOCKS) eq "views"} {
     if {[info exists ::env(SIGNOFF_CORNER)]} {
         set corner $::env(SIGNOFF_CORNER)
     } else {
         set corner $::env(CORNER)
     }
     source $::env(VIEWS_DIR)/icu_${corner}_arrival.tcl
-} else {
+} elseif {$::env(PORT_CLOCKS) eq "ports"} {
     set copy_arrival(core_clk) 0.0
     set copy_arrival(fab_clk)  0.0
+} else {
+    error "PORT_CLOCKS is $::env(PORT_CLOCKS), not views or ports"
 }
 create_clock -name core_clk_node -period 10000
 create_clock -name fab_clk_node  -period 10000

@@ -72,7 +72,7 @@ pair_route:     $(PAIR_OUT)/pair_routed.odb
 
 PAIR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=icu_pair BUILD_DIR=$(PAIR_OUT) NETLIST=$(PAIR_OUT)/synth.v \
            COPY_LEF=$(VIEWS_DIR)/icu.lef COPY_LIB=$(VIEWS_DIR)/icu_SS.lib COPY_GDS=$(ICU_OUT)/final.gds \
-           VIEWS_DIR=$(VIEWS_DIR) CORNER=SS
+           VIEWS_DIR=$(VIEWS_DIR) CORNER=SS PORT_CLOCKS=views
 
 $(PAIR_OUT)/pair_floorplan.odb: $(PAIR_OUT)/synth.v $(VIEWS_DIR)/icu.lef $(VIEWS_DIR)/icu_SS.lib $(PAIR_OUT)/stamps/pair_floorplan.sha
 	$(PAIR_ENV) $(PNR) -exit flow/pair_floorplan.tcl > $(PAIR_OUT)/pair_floorplan.log 2>&1 || \
@@ -101,7 +101,7 @@ $(PAIR_OUT)/pair_final.gds: $(PAIR_OUT)/pair_routed.odb $(ICU_OUT)/final.gds
 # Liberty view, and the boundary of the flat macro against it.
 pair_timing: $(foreach corner,$(VIEW_CORNERS),$(TIMING_DIR)/edge_$(corner).txt $(TIMING_DIR)/arcs_$(corner).txt)
 
-TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) PAIR_NETLIST=$(PAIR_OUT)/final.v
+TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) PAIR_NETLIST=$(PAIR_OUT)/final.v PORT_CLOCKS=views
 
 define timing_part
 	mkdir -p $(dir $@)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Environment: PLATFORM_DIR, CORNER (SS, TT or FF), PART, VIEWS_DIR,
-# REPORT_DIR; PAIR_NETLIST for PART edge; MACRO_SPEF (optional) for PART
+# REPORT_DIR; PAIR_NETLIST and PORT_CLOCKS for PART edge; MACRO_SPEF (optional) for PART
 # macro. PART edge times the shared edge flat, PART view times the Liberty
 # view's boundary, PART macro times the flat macro's boundary and compares.
 
@@ -217,6 +217,10 @@ if {$part eq "edge"} {
             read_sdc constraints/icu_pair_func.sdc
             derate_srams
             set_propagated_clock [all_clocks]
+
+            # The constraints give core_clk a range of skew; the cases
+            # below set it port by port instead
+            set_clock_latency -source 0 [get_clocks core_clk]
 
             set edge_pins [get_pins [lmap pattern $north_patterns { string cat $south/ $pattern }]]
             set south_clock [get_ports -of_objects [get_nets -of_objects [get_pins $south/core_clk]]]

@@ -10,6 +10,10 @@ patience = 3
 [vars]
 build = "build"
 
+# The port budgets count from the copies' mean register arrival in the
+# views; the early run, before the copies exist, counts them from the ports
+port_clocks = "views"
+
 [files]
 synth = "$build/icu_pair/synth.v"
 def   = "$build/icu_pair/final.def"
@@ -22,12 +26,12 @@ gds   = "$build/icu_pair/pair_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/icu_pair_func.sdc"]
-vars = { VIEWS_DIR = "$build/icu/views" }
+vars = { VIEWS_DIR = "$build/icu/views", PORT_CLOCKS = "$port_clocks" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/icu_pair_shift.sdc"]
-vars = { VIEWS_DIR = "$build/icu/views" }
+vars = { VIEWS_DIR = "$build/icu/views", PORT_CLOCKS = "$port_clocks" }
 
 # ============================================================================
 # Clocks

@@ -85,14 +85,16 @@ The findings of the first review are listed below.
        copy above share no clock path. 5% OCV on two trees of about 300 ps
        costs about 30 ps of hold, against about 26 ps of path at FF.
      - High
-     - The north and south edge registers hang on one matched branch within
-       10 ps. The south pins' minimum input delay is derived from the
-       neighbour's earliest launch, so the flow of ``icu`` repairs the hold,
-       and the south strip keeps room for hold buffers.
+     - The north and south edge registers lie within 10 ps of each other and
+       of the mean arrival, on the balanced tree with no branch of their own.
+       The south pins' minimum input delay is derived from the neighbour's
+       earliest launch, so the flow of ``icu`` repairs the hold, and the
+       south strip keeps room for hold buffers.
      - Flat timing of ``icu_pair`` across the shared edge at SS, TT and FF:
-       worst hold +125.2 ps at FF. The edge registers sit 3.1 ps apart on
-       one balanced tree, not on a branch of their own. Sign-off of
-       ``icu_pair`` times the edge on the views only.
+       worst hold +125.2 ps at FF. The clock report checks the edge
+       registers at every corner and refuses a layout with one clocked from
+       the port; the earliest north edge register leads the mean by 2.9 ps
+       at SS and 1.9 ps at FF (runs/scan-order.rst).
    * - R6
      - The lane corrected along the new bond vector, because no memory held
        the old positions, so the result was not SHAKE and could not match a
@@ -203,10 +205,13 @@ The second review found the cases below in the fixed plan.
      - A maximum ``core_clk`` skew between the clock ports of neighbouring
        copies, 25 ps, is stated for chip integration and subtracted from the
        south pins' minimum input delay. The timing of ``icu_pair`` applies it
-       in both directions.
+       in both directions, in the flat timing and as a source latency of 0
+       to 25 ps in the pair's own constraints.
      - Flat timing of ``icu_pair`` at SS, TT and FF with the skew applied
        both ways: worst hold +125.2 ps at FF with the north clock 25 ps
-       late, worst setup +292.3 ps at SS with it 25 ps early.
+       late, worst setup +292.3 ps at SS with it 25 ps early. The pair's
+       sign-off slack with the latency range passes at SS, TT and FF
+       (runs/pair-signoff.rst).
    * - S3
      - After copy 1 of two was reset and repeated step 7, the word of step 7
        from copy 0 had already passed. Copy 0's word of step 8 then met copy

@@ -618,7 +618,8 @@ about 222 x 111 um. The height is rounded to an even number of 0.27 um rows,
 and abut cleanly. The outline is set from the synthesized cell area and fixed
 at RTL freeze. At the first synthesis the cell area of 20,298 um^2 and the
 macro area of 6,408 um^2 give a die of 320.76 x 160.38 um with a core of 590
-rows, at 52.9% utilization. The RTL is not yet frozen.
+rows, at 52.9% utilization. This outline was fixed when the RTL was frozen
+at commit d907be1.
 
 13.2 Bands
 ==========
@@ -859,8 +860,11 @@ chain mixes the two clocks, and none ends on the first stage of a
 synchronizer. The ring and chain registers are in the chains. The chains are
 stitched by location after the first global placement, and the scan ports
 stand in the RTL, with ``scan_out`` driven low until then, so that the RTL
-and the LEF agree. The chains of each clock are
-balanced, and their length is not yet known.
+and the LEF agree. Once the clock tree stands, each chain is ordered leaf by
+leaf, so that consecutive flops share a clock leaf and the shift paths need
+few hold buffers. Each chain keeps its first and last flop. The chains of
+each clock are balanced. Chains 0 and 7 hold 1,873 flops, chains 1 to 6 and
+8 to 14 hold 1,874, and chain 15 holds 2,116.
 
 Every clock gate is an integrated clock-gating cell whose test enable is
 ``scan_en``, so that all gated registers shift in mode ``shift``. In that

@@ -14,9 +14,8 @@ flags=${SIGNOFF_FLAGS:-}
 make=${MAKE:-make}
 logs=$build/signoff_logs
 mkdir -p "$logs"
-
-failed=0
-summary=()
+results=$logs/results.txt
+: > "$results"
 started=$(date +%s)
 
 # step NAME COMMAND...: runs the command into NAME.log and notes its result
@@ -24,17 +23,9 @@ step() {
     local name=$1
     shift
     local begin=$(date +%s)
-    local result
-    if "$@" > "$logs/$name.log" 2>&1; then
-        result=PASS
-    else
-        result=FAIL
-        failed=1
-    fi
-    local line
-    line=$(printf '%-22s %s  %5d s' "$name" "$result" $(( $(date +%s) - begin )))
-    summary+=("$line")
-    echo "$line"
+    local result=PASS
+    "$@" > "$logs/$name.log" 2>&1 || result=FAIL
+    printf '%-22s %s  %5d s\n' "$name" "$result" $(( $(date +%s) - begin )) | tee -a "$results"
 }
 
 # level NAME: a whole sign-off run, which passes only on SIGNOFF PASS
@@ -49,12 +40,9 @@ level() {
     fi
     case $verdict in
         "SIGNOFF PASS"*) ;;
-        *) failed=1 ;;
+        *) verdict="FAIL $verdict" ;;
     esac
-    local line
-    line=$(printf '%-22s %s  %5d s' "signoff $name" "$verdict" $(( $(date +%s) - begin )))
-    summary+=("$line")
-    echo "$line"
+    printf '%-22s %s  %5d s\n' "signoff $name" "$verdict" $(( $(date +%s) - begin )) | tee -a "$results"
 }
 
 # ============================================================================
@@ -66,27 +54,33 @@ step views_icu        $make DESIGN=icu BUILD="$build" views
 step layout_icu_pair  $make DESIGN=icu_pair BUILD="$build" synth pair_gds
 
 # ============================================================================
-# Own checks
+# Own checks, beside the sign-off runs
 # ============================================================================
 
+# They only read the layouts, and the sign-off runs read none of their
+# results, so they run while the macro is signed off.
 final_scan="SCAN_DB=$build/icu/final.odb SCAN_CHAINS=$build/icu/scan_order.txt CHECKS=$build/icu/checks_final"
 
-step scan_sim           $make DESIGN=icu BUILD="$build" $final_scan scan_sim
-step scan_sim_bad       $make DESIGN=icu BUILD="$build" $final_scan scan_sim_bad
-step xcheck             $make DESIGN=icu BUILD="$build" xcheck
-step xcheck_bad         $make DESIGN=icu BUILD="$build" xcheck_bad
-step clock_report       $make DESIGN=icu BUILD="$build" clock_report
-step clock_report_bad   $make DESIGN=icu BUILD="$build" clock_report_bad
-step pair_timing        $make DESIGN=icu_pair BUILD="$build" pair_timing
-step pair_timing_bad    $make DESIGN=icu_pair BUILD="$build" pair_timing_bad
-step hold_buffers       $make DESIGN=icu BUILD="$build" hold_buffers
-step vt_mix             $make DESIGN=icu BUILD="$build" CHECK_STAGE=final vt_mix
-step pin_alignment      $make DESIGN=icu BUILD="$build" CHECK_STAGE=final pin_alignment
-step pin_alignment_bad  $make DESIGN=icu BUILD="$build" pin_alignment_bad
-step port_buffers       $make DESIGN=icu BUILD="$build" port_buffers
-step port_buffers_bad   $make DESIGN=icu BUILD="$build" port_buffers_bad
-step check_floorplan    $make DESIGN=icu BUILD="$build" check_floorplan
-step check_floorplan_bad $make DESIGN=icu BUILD="$build" check_floorplan_bad
+checks() {
+    step scan_sim            $make DESIGN=icu BUILD="$build" $final_scan scan_sim
+    step scan_sim_bad        $make DESIGN=icu BUILD="$build" $final_scan scan_sim_bad
+    step xcheck              $make DESIGN=icu BUILD="$build" xcheck
+    step xcheck_bad          $make DESIGN=icu BUILD="$build" xcheck_bad
+    step clock_report        $make DESIGN=icu BUILD="$build" clock_report
+    step clock_report_bad    $make DESIGN=icu BUILD="$build" clock_report_bad
+    step pair_timing         $make DESIGN=icu_pair BUILD="$build" pair_timing
+    step pair_timing_bad     $make DESIGN=icu_pair BUILD="$build" pair_timing_bad
+    step hold_buffers        $make DESIGN=icu BUILD="$build" hold_buffers
+    step vt_mix              $make DESIGN=icu BUILD="$build" CHECK_STAGE=final vt_mix
+    step pin_alignment       $make DESIGN=icu BUILD="$build" CHECK_STAGE=final pin_alignment
+    step pin_alignment_bad   $make DESIGN=icu BUILD="$build" pin_alignment_bad
+    step port_buffers        $make DESIGN=icu BUILD="$build" port_buffers
+    step port_buffers_bad    $make DESIGN=icu BUILD="$build" port_buffers_bad
+    step check_floorplan     $make DESIGN=icu BUILD="$build" check_floorplan
+    step check_floorplan_bad $make DESIGN=icu BUILD="$build" check_floorplan_bad
+}
+checks &
+checks_job=$!
 
 # ============================================================================
 # Sign-off
@@ -95,6 +89,7 @@ step check_floorplan_bad $make DESIGN=icu BUILD="$build" check_floorplan_bad
 # The pair's levels check needs the macro's run on the same GDS and RTL
 level icu
 level icu_pair
+wait $checks_job
 
 # ============================================================================
 # Summary
@@ -102,10 +97,8 @@ level icu_pair
 
 echo
 echo "make signoff: $(git rev-parse --short HEAD), build folder $build, $(( ($(date +%s) - started) / 60 )) minutes"
-for line in "${summary[@]}"; do
-    echo "  $line"
-done
-if [ $failed -ne 0 ]; then
+sed 's/^/  /' "$results"
+if grep -q ' FAIL' "$results"; then
     echo "make signoff: FAIL"
     exit 1
 fi

@@ -1,27 +1,27 @@
 name,figure,value
 icu,bench_step_cycles,3158
-icu,cell_area_um2,24797.3
+icu,cell_area_um2,24426.6
 icu,core_area_um2,50753
 icu,die_area_um2,51443.5
 icu,excepted_endpoints,106976
 icu,exceptions,16
-icu,hold_slack_ns,0.004267
+icu,hold_slack_ns,0.008296
 icu,max_delays_ns,5.352
 icu,period_ns,1.176
-icu,power_mw,40.3369
-icu,setup_slack_ns,0.020819
+icu,power_mw,40.3481
+icu,setup_slack_ns,0.021568
 icu,synth_cells,132056
 icu,timed_endpoints,153177
-icu,wire_length_um,1.13339e+06
+icu,wire_length_um,1.15194e+06
 icu_pair,cell_area_um2,0
 icu_pair,core_area_um2,105864
 icu_pair,die_area_um2,105864
 icu_pair,excepted_endpoints,50
 icu_pair,exceptions,18
-icu_pair,hold_slack_ns,-0.221646
+icu_pair,hold_slack_ns,0.007174
 icu_pair,max_delays_ns,5.352
 icu_pair,period_ns,1.176
-icu_pair,power_mw,80.674
-icu_pair,setup_slack_ns,-0.120362
+icu_pair,power_mw,80.696
+icu_pair,setup_slack_ns,0.10419
 icu_pair,timed_endpoints,3290
-icu_pair,wire_length_um,3272.16
+icu_pair,wire_length_um,3400.96

@@ -164,3 +164,14 @@ scheme = "other"
 from   = ["c*_core_rst_n", "c*_fab_rst_n", "c*_net_rst_n"]
 modes  = ["shift"]
 reason = "shift mode bypasses the reset synchronizers; the tester holds the resets while it shifts"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Each copy draws the power of the ICU's own run on the scan-ordered layout
+# (40.348 mW at TT with the workload, the recorded run of runs/signoff.csv).
+# The pair counts a copy's power from that run only once it has passed, so
+# the figure is given here.
+[power]
+macro_mw.icu = 40.348

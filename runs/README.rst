@@ -33,6 +33,11 @@ second-routed (drt)       GDS           +9.2         0          +3.5     1 edge 
 second-routed (sign-off)  signed off    +20.8 SS     0          +4.3 FF  1 edge     0        31,205
 pair-signoff (edge)       flat timing   +292.3 SS    0          +125 FF  none       none     none
 pair-signoff (sign-off)   sign-off      -120.4 SS    -5,021     -222 SS  0          0        none
+pair-signoff (clocks)     sign-off      +145.0 SS    0          +1.9 FF  0          none     none
+scan-order (repair)       clock tree    +21.1        0          +8.9     none       none     30,760
+scan-order (grt)          global route  +8.6         0          +8.2     1 edge     none     31,000
+scan-order (drt)          GDS           +11.6        0          +7.8     1 edge     0        31,000
+release-1.0 (icu)         signed off    +21.6 SS     0          +8.3 FF  1 edge     0        30,835
 ========================= ============= ============ ========== ======== ========== ======== ==========
 
 The first-routed rows after placement come from the flow as committed with
@@ -55,7 +60,8 @@ bench-mutants.rst                       25 of 30 mutants caught; a scan-mode res
 clock-tree.rst                          One trunk buffer at the die centre, SRAM clock pins on leaf
                                         buffers of their own: 317.9 ps and 39.1 ps of skew at SS
 repair-after-tree.rst                   Port budgets re-sourced after the tree; scan_en across clocks
-global-route.rst                        Layer adjustments and the one gcell edge left over capacity
+global-route.rst                        Layer adjustments and the one gcell edge left over capacity; two
+                                        more attempts at the spine's ends
 detail-route-pins.rst                   747 M4 markers at the side pins; one-track pins and SRAM gaps
 first-routed.rst                        Routed, streamed and signed off once: the misses and causes
 pair-layout.rst                         Two copies abutted; own tracks per copy cleared 386 DRC faults
@@ -63,8 +69,13 @@ pair-timing.rst                         Shared edge met at SS, TT, FF with 25 ps
 shift-scan-enable.rst                   A cut of scan_en across clocks met setup but lost the crossing bound
 second-routed.rst                       Reset bypass cells, a bound on scan_en, dense straps over BPAR and
                                         AND-OR selects in SETTLE: SIGNOFF PASS for icu
-pair-signoff.rst                        Ports on the pair's die edge, six bench runs more; the pair's port
-                                        budgets count from its clock ports and miss
+pair-signoff.rst                        Ports on the pair's die edge, six bench runs more; port budgets
+                                        from the copies' mean arrival, shared-edge wires drawn over the
+                                        pins: slack and parasitics pass, port_buffers stays a tool row
+scan-order.rst                          Hold buffers by path class; chains ordered by clock leaf after the
+                                        tree took hold buffers from 12,845 to 7,766
+release-1.0.rst                         make signoff from a clean clone with --release: SIGNOFF PASS
+                                        for icu
 ======================================= =============================================================
 
 The file ``signoff.csv`` holds the main figures of the sign-off runs that

@@ -146,9 +146,9 @@ of each step before it is read (``u_topology`` pointers and SHAKE's
 ``parameters``), or let the TOPO wrapper reload its read register in
 cycles in which no unit samples it.
 
-*******************************************
+********************************************
 Port clocks, shared-edge wires, port buffers
-*******************************************
+********************************************
 
 Three changes followed, each judged by a run of the checks that it touches
 on the routed pair, with its own output folder.

@@ -18,90 +18,99 @@ SRAMs form the memory spine left of centre, with the streams and integrator
 around it, SHAKE/RATTLE to the north-west, SETTLE over the east half, and
 TOPO and BPAR at the east band.
 
-**Status: `icu` signed off; `icu_pair` open.** The whole sign-off run of
-`icu` on the frozen RTL ends `SIGNOFF PASS icu: 28 passed`, in both modes:
-timing at every corner, crossings, IR drop, design rules, LVS, equivalence,
-the bench, gate-level simulation, coverage and mutants
-(runs/second-routed.rst). The pair of two abutted copies is routed and
-streamed and meets its shared edge at every corner in flat timing. Its own
-run stays open where its port budgets count from its clock ports while the
-copies' views include their clock insertion, on two checks that cannot
-judge an abutted level, and on a planned cell count that its locked limits
-lack (see [signoff/pending](signoff/pending)).
+**Release 1.0, commit `f84fcbb`.** `icu` is signed off: the release run
+ends `SIGNOFF PASS icu: 29 passed` under the release bars (`--release`), in modes func and shift, on a clean
+clone. The release run of `icu_pair` on the same build was still running at
+this commit; its verdict follows in runs/release-1.0.rst.
 
 **RTL freeze.** The RTL is frozen at commit `d907be1`, with the outline of
-320.76 x 160.38 um (die width and height) that 53% utilization gave at the
-floorplan (52.9%). From here an RTL change needs a reason from a report, a
-review or a failing test.
+320.76 x 160.38 um that 53% utilization gave at the floorplan (52.9%). Since
+then the layout changed (scan order by clock leaf), not the RTL.
 
 ## Targets and results
 
-The figures below come from the runs named in each row (records in
-[runs/](runs/README.rst)). Layout figures are of the routed build of commit
-`d907be1` (runs/second-routed.rst), sign-off figures of its whole run.
+The figures below come from the release run, `make signoff` with
+`SIGNOFF_FLAGS=--release` on a clean clone of commit
+`f84fcbb` (runs/release-1.0.rst), unless a row names another run.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in modes func and shift at SS, TT and FF, worst +20.8 ps at SS in func, +115.9 ps in shift | sign-off slack, 36 of 36 items |
-| Hold at FF (and SS, TT), 8 ps uncertainty | met, worst +4.3 ps at FF | sign-off slack |
+| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in modes func and shift at SS, TT and FF, worst +21.6 ps at SS in func, +126.6 ps in shift | sign-off slack, 36 of 36 items |
+| Hold at FF (and SS, TT), 8 ps uncertainty | met, worst +8.3 ps at FF | sign-off slack |
 | Step of the stated load within 3,300 cycles | 3,158 cycles (largest of four workload steps) | bench run workload |
-| About 50,000 placed cells (estimate) | 132,062 synthesized cells, 157,838 placed with the clock tree, repair and 12,715 hold buffers | `make synth`, sign-off size, doc/spec.rst section 12 |
-| Outline twice as wide as tall, 53% utilization | 320.76 x 160.38 um, 52.9% at the floorplan | `make floorplan` |
-| Clock insertion at most 350 ps, skew within 80 ps | 314.4 ps latest and 39.6 ps skew at SS over every register and SRAM clock pin; edge registers 3.1 ps apart | `scripts/clock_report.tcl`, runs/second-routed.rst |
-| Signals on M1 to M7, M8 and M9 for power | met; 0 router violations after detailed routing, which started with one gcell edge one track over its reduced capacity | `make layout`, runs/global-route.rst |
-| Static IR drop 2% for icu (3% per rail shared) | 1.61% VDD, 1.62% VSS, at BPAR | sign-off ir |
-| SLVT at most 25% of cells | 11.5% of the routed cells | `scripts/vt_mix.tcl` |
+| About 50,000 placed cells (estimate) | 132,056 synthesized cells; 153,012 placed with the clock tree, repair and 7,766 hold buffers | sign-off size and placement, `make hold_buffers` |
+| Planned size (ICU Specification, section 12): 132,062 instances, the six SRAMs among them; at most 1.5 times the locked 100,000 cells | 132,056 cells and six SRAMs | sign-off size |
+| Outline 320.76 x 160.38 um (locked die-area goal), 53% utilization | 51,443 um2, 52.9% at the floorplan, 60.8% routed | sign-off goals, `make vt_mix` |
+| Clock insertion at most 350 ps, skew within 80 ps | 313.8 ps latest and 38.7 ps skew at SS over every register and SRAM clock pin | `make clock_report` |
+| Edge registers within 10 ps of each other and of the mean arrival | 1.8 ps apart; earliest north register 2.9, 2.0 and 1.9 ps ahead of the mean at SS, TT and FF | `make clock_report` |
+| Signals on M1 to M7, M8 and M9 for power; no global-route overflow | 0 router violations after detailed routing, which started with one gcell edge one track over its reduced capacity (open) | sign-off routing, runs/global-route.rst |
+| Static IR drop 2% for icu (3% per rail shared) | 1.61% VDD, 1.62% VSS (11.2 and 11.3 mV at BPAR) | sign-off ir |
+| SLVT at most 25% of cells | 10.5% of the routed cells | `make vt_mix` |
 | North and south pins at identical offsets and layers | 322 pairs and 204 edge straps aligned | `make pin_alignment` |
-| Two abutted copies meet setup and hold across the shared edge | worst hold +125.2 ps at FF, worst setup +292.3 ps at SS, with 25 ps of port skew either way | `scripts/pair_timing.tcl`, runs/pair-signoff.rst |
-| Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.2 ps | `scripts/pair_timing.tcl` |
-| Full scan, 16 chains | 16 chains (15 x 1,874 on core_clk, 2,116 on fab_clk), all shift in the routed netlist | `make scan_sim` |
+| Two abutted copies meet setup and hold across the shared edge | worst hold +136.2 ps at FF, worst setup +298.7 ps at SS, with 25 ps of port skew either way | `make pair_timing` |
+| The pair meets its port budgets from the copies' mean arrival | worst setup +104.2 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | icu_pair slack, recorded run of runs/signoff.csv |
+| Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.3 ps | `make pair_timing` |
+| Full scan, 16 chains | 16 chains (1,873 to 1,874 flops on core_clk, 2,116 on fab_clk), all shift in the routed netlist | `make scan_sim` |
 | No control output unknown after reset | 0 of 2,565 samples | `make xcheck` |
 | Coverage 90% of lines and branches | 98.5% of lines, 97.3% of branches | sign-off coverage |
-| Mutants 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 (`icu`); 28 of 30, 19 of 20 (`icu_pair`) | sign-off mutants |
-| Netlist equal to the RTL | synthesis and final netlists equivalent; RTL check passes | sign-off equiv and rtl |
+| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu`) | sign-off mutants |
+| Netlist equal to the RTL | final netlist proved equal to the synthesized one, register by register; against the RTL all 487 outputs and 26,923 of 30,224 register next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off equiv and rtl |
+| Power of the workload at TT (estimate, SRAMs typical only) | 40.3 mW a copy, 29.5 mW of it the SRAMs | sign-off power |
 
 ## Closed and open
 
 Closed: the specification with its floorplan and clocking (doc/), the
 reference model (model/), the full RTL at full size (rtl/), frozen, the
 top-level bench with eight runs and the pair bench with seven, the
-constraints of both modes, the flow from synthesis to GDS with scan
-stitching, the clock tree and routing, the hand-off views, the sign-off of
-`icu`, the pair's layout, flat timing and whole sign-off run, CI, and the
-review table with every finding of both reviews.
+constraints of both modes at both levels, the flow from synthesis to GDS
+with scan stitching and the scan order by clock leaf, the clock tree and
+routing, the hand-off views (`make handoff`), the pair's layout with its
+shared-edge wires, its port budgets from the copies' mean arrival and its
+flat timing, `make signoff`, CI, and the review table with every finding of
+both reviews.
 
-Open:
+Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
-- signoff/pending lists each item that misses, with its figure and cause.
-- The design is 2.6 times the estimate of about 50,000 cells. SETTLE alone is
-  57,000 cells, since one water every eight cycles needs at least 16
-  multipliers. It stays below the locked size bar of 150,000 synthesized
-  cells. doc/spec.rst section 12 gives the split by unit and the causes.
-- The global route leaves one gcell edge one track over its reduced
-  capacity, which the detailed route clears (runs/global-route.rst).
-- The pair's port budgets count from its clock ports while the copies'
-  views include about 290 ps of clock insertion, so its output setup and
-  input hold miss (runs/pair-signoff.rst).
+- `icu_pair`: the port-buffer check reads each copy as its view and finds
+  no buffer between a pair port and the copy pin it meets. The copy buffers
+  every such pin itself (`make port_buffers`), and the node puts no cell
+  between copies, so the item stays as a tool row.
+- The global route of the macro leaves one gcell edge one track over its
+  reduced capacity at the top edge of `u_v1`, where the spine's eastward
+  nets cross the second SRAM pair; the detailed route closes it with no
+  violation. Three attempts are recorded in runs/global-route.rst.
+- The mutants meet their bar with no margin at `icu` (26 of 30). By the
+  reasoning and the side-by-side runs of runs/bench-mutants.rst, none of
+  the survivors at either level changes an output, so no directed case was
+  added; sign-off's own proofs decided none of them.
+- The design is 2.6 times the statement of work's estimate of about 50,000
+  cells. SETTLE alone is 57,000 cells, since one water every eight cycles
+  needs at least 16 multipliers. The ICU Specification, section 12, gives
+  the split by unit and the causes, and plans the measured size.
 
 ## Use
 
+    make signoff        # both levels from an empty build folder to GDS, checks and sign-off
+    make handoff        # GDS, LEF, Liberty, netlist, SPEF, SDC, pin report and manifest in build/handoff/
     make synth place picture check_floorplan   # synthesis and layout through placement
-    make layout picture_final                   # clock tree, routing, GDS, clock report
-    make DESIGN=icu views                       # LEF, Liberty at SS, TT, FF, netlist, SPEF
-    make DESIGN=icu_pair pair_floorplan pair_route pair_gds pair_timing
-    make signoff_icu                            # the whole sign-off run of the macro
-    make xcheck scan_sim                        # four-state reset check, scan shift simulation
-    make equivalence                            # RTL against the placed netlist
+    make layout picture_units                   # clock tree, routing, GDS, clock report, picture
+    make DESIGN=icu views                       # LEF, Liberty at SS, TT, FF, netlist, SPEF, mean arrivals
+    make DESIGN=icu_pair synth pair_gds pair_timing
+    make xcheck scan_sim hold_buffers port_buffers
     make ci                                     # the CI checks (the test command)
 
-Each stage runs again only when the checksums of its sources change. The
-build folder `build/` is not part of the repository.
+`make signoff` runs every step even after a failure, prints one line for
+each level and check, and exits 1 unless every check passes and each level
+ends `SIGNOFF PASS`. The macro's part of the release run (layouts, checks and the sign-off of `icu`) took 125 minutes. Each stage
+runs again only when the checksums of its sources change, and the thread
+counts are fixed, so a rebuild repeats the layout exactly. The build folder
+`build/` is not part of the repository.
 
 ## Tools
 
 The project needs the sign-off command `signoff` (its configurations are in
-signoff/), OpenROAD, Verilator, Python 3 and the ASAP7 kit under
+signoff/), OpenROAD, Verilator, KLayout, Python 3 and the ASAP7 kit under
 `$FLOW_HOME/platforms/asap7`. Synthesis, place and route, simulation and
 equivalence use the tools that [tools/README.rst](tools/README.rst) names,
 with their versions; only tools/ names them.
@@ -116,6 +125,6 @@ with their versions; only tools/ names them.
 | model/ | Bit-exact reference model and the case generator |
 | tb/, tests/ | Benches, generated cases, unit benches |
 | constraints/ | SDC of modes func and shift, for icu and icu_pair |
-| flow/, scripts/ | Layout stages and project checks |
+| flow/, scripts/ | Layout stages, project checks, hand-off and sign-off scripts |
 | signoff/ | Sign-off configurations, locked limits, pending list |
 | runs/ | Table of runs and their records |

@@ -565,9 +565,10 @@ absorbed by pipelining.
 12. Size
 ========
 
-The planned size of the macro is 132,062 cells, the synthesis of the whole
-macro at 1.176 ns of the frozen RTL (the make target ``synth``, 30,224 of
-them registers). The cell count was first estimated by unit before the RTL
+The planned size of the macro is 132,062 instances, the synthesis of the
+whole macro at 1.176 ns of the frozen RTL (the make target ``synth``). Six
+of them are the SRAMs, so sign-off counts 132,056 cells, 30,224 of them
+registers. The cell count was first estimated by unit before the RTL
 was written, and the table below sets that estimate against the measured
 count. CONSTRAINT_LANES is 1, the setting nearest the specification's
 size of about 50,000 cells, because the build is already above it with one
@@ -601,7 +602,7 @@ the batch load and store took the engine from 39,200 to 33,700 cells alone.
 The integrator forms nine 32 x 24 or 32 x 16 products an atom. The
 specification's locked limit of 100,000 cells is a ceiling, and the size
 check of sign-off allows 1.5 times it, 150,000 synthesized cells. The
-planned 132,062 cells lie below it.
+planned 132,056 cells lie below it.
 
 =============
 13. Floorplan
@@ -877,35 +878,34 @@ at 100 MHz.
 ===========
 
 The targets of the specification are listed below with their measured
-values, from the routed build of the frozen RTL and its whole sign-off run
-(runs/second-routed.rst) unless the row says otherwise. Timing inside the
+values, from the release run of release 1.0 (runs/release-1.0.rst) unless
+the row says otherwise. Timing inside the
 SRAMs rests on their typical views and is an estimate.
 
 =============================================== ====================================== ======================================
 Target                                          Value                                  Measured
 =============================================== ====================================== ======================================
 Setup corner                                    SS, 0.63 V, 100 C, 5% OCV, SRAMs 10%   Met in both modes at SS, TT and FF
-Hold corners                                    SS and FF (0.77 V, 0 C)                Met, worst +4.3 ps at FF
+Hold corners                                    SS and FF (0.77 V, 0 C)                Met, worst +8.3 ps at FF
 ``core_clk``                                    850 MHz (1.176 ns)                     Met
 ``fab_clk``                                     500 MHz (2.000 ns)                     Met
 Scan shift                                      100 MHz                                Met (mode shift)
 Setup uncertainty                               35 ps core, 60 ps fabric               Applied
 Hold uncertainty                                8 ps                                   Applied
-Port budgets                                    West 530 ps, north and south 410 ps,   Met at ``icu``; at ``icu_pair``
-                                                AHB-Lite 1.0 ns                        output setup -120 ps and input hold
-                                                                                       -222 ps at SS, counted from the pair's
-                                                                                       clock ports (runs/pair-signoff.rst)
-Clock insertion delay                           350 ps max                             314.4 ps at SS
-Clock skew                                      80 ps max                              39.6 ps at SS
+Port budgets                                    West 530 ps, north and south 410 ps,   Met at ``icu``, and at ``icu_pair``
+                                                AHB-Lite 1.0 ns                        counted from the copies' mean
+                                                                                       arrival (runs/pair-signoff.rst)
+Clock insertion delay                           350 ps max                             313.8 ps at SS
+Clock skew                                      80 ps max                              38.7 ps at SS
 Utilization                                     53% at the start                       52.9% at the floorplan
 Outline                                         Twice as wide as tall, fixed at freeze 320.76 x 160.38 um
 Routing layers                                  Signals M1 to M7, power M8 and M9      Met
 Static IR drop                                  3% per rail, 2% ``icu``, 1%            ``icu`` 1.61% VDD, 1.62% VSS;
                                                 ``icu_pair``                           ``icu_pair`` 0.00%
-SLVT share                                      25% of cells max                       11.5% of the routed cells
-Liberty at SS, TT, FF                           Boundary arcs within 10 ps of flat     Within 1.2 ps
+SLVT share                                      25% of cells max                       10.5% of the routed cells
+Liberty at SS, TT, FF                           Boundary arcs within 10 ps of flat     Within 1.3 ps
 Step at the stated load                         3,300 cycles max                       3,158 cycles
 Iteration turnaround                            13 cycles max                          8 to 11 cycles by design (section 11),
                                                                                        not measured by a run
-Size                                            About 50,000 cells and six SRAMs       132,062 synthesized cells, six SRAMs
+Size                                            About 50,000 cells and six SRAMs       132,056 synthesized cells, six SRAMs
 =============================================== ====================================== ======================================

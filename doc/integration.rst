@@ -24,8 +24,8 @@ built it from a clean clone and ended ``SIGNOFF PASS icu: 29 passed`` under the 
 ``shift``. A copy holds 153,012 placed cells and the six SRAMs, and a step
 of the specification's load takes 3,158 cycles. Of the routed cells 10.5%
 are SLVT. Two abutted copies meet setup and hold across their shared edge
-at SS, TT and FF. The release run of the pair on the same build was still running when this
-section was written.
+at SS, TT and FF. The pair's release run passed 28 checks and is not signed off, on its
+port-buffer tool row and on a figure missing from its record (section 3.4).
 
 Each figure in these notes comes from the release run (runs/release-1.0.rst)
 unless it names another.
@@ -182,15 +182,15 @@ The results of the pair that concern the column are listed below.
 =================================== ================================= ==================
 Check                               Result                            Run
 =================================== ================================= ==================
-Design rules of the pair's GDS      0 violations                      Pair sign-off
-LVS, routing, equivalence           Passed                            Pair sign-off
+Design rules of the pair's GDS      0 violations                      Release run
+LVS, routing, equivalence           Passed                            Release run
 Setup and hold across the edge      Met at SS, TT and FF with 25 ps   Release run, pair
                                     of port skew either way           flat timing
                                     (section 4.3)
 Port budgets of the pair            Met at SS, TT and FF, counted     Release run
                                     from the copies' mean arrival
-Static IR drop of the pair          0.00% on both rails (section 8.3) Pair sign-off
-Power of two copies at TT           80.7 mW                           Pair sign-off
+Static IR drop of the pair          0.004 mV on each rail (8.3)       Release run
+Power of two copies at TT           80.7 mW                           Release run
 =================================== ================================= ==================
 
 The pair's own sign-off stays open on its port-buffer check, which reads
@@ -534,12 +534,13 @@ Level                            Share      Measured                            
 ================================ ========== ======================================= ==============
 ``icu``                          2%         1.61% VDD, 1.62% VSS (11.2 and 11.3 mV  Release run
                                             at the BPAR SRAM)
-Above the copies, in sign-off    1%         0.00% on both rails in ``icu_pair``     Pair sign-off
+Above the copies, in sign-off    1%         0.004 mV (0.0006%) on each rail in      Release run
+                                            ``icu_pair``
 Above the copies, in the node    The same   To be shown by the node                 The node's own
                                  1%
 ================================ ========== ======================================= ==============
 
-The pair measures 0.00% because its supply pins are the straps over the
+The pair measures next to nothing because its supply pins are the straps over the
 copies' M9 pins, where the analysis feeds the supply, so it adds no metal
 of its own. In the node the grid from the node's supply down to the copies'
 M9 straps takes the place of the pair's metal, and its static drop must stay

@@ -901,7 +901,7 @@ Utilization                                     53% at the start                
 Outline                                         Twice as wide as tall, fixed at freeze 320.76 x 160.38 um
 Routing layers                                  Signals M1 to M7, power M8 and M9      Met
 Static IR drop                                  3% per rail, 2% ``icu``, 1%            ``icu`` 1.61% VDD, 1.62% VSS;
-                                                ``icu_pair``                           ``icu_pair`` 0.00%
+                                                ``icu_pair``                           ``icu_pair`` 0.0006%
 SLVT share                                      25% of cells max                       10.5% of the routed cells
 Liberty at SS, TT, FF                           Boundary arcs within 10 ps of flat     Within 1.3 ps
 Step at the stated load                         3,300 cycles max                       3,158 cycles

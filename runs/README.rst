@@ -38,6 +38,7 @@ scan-order (repair)       clock tree    +21.1        0          +8.9     none   
 scan-order (grt)          global route  +8.6         0          +8.2     1 edge     none     31,000
 scan-order (drt)          GDS           +11.6        0          +7.8     1 edge     0        31,000
 release-1.0 (icu)         signed off    +21.6 SS     0          +8.3 FF  1 edge     0        30,835
+release-1.0 (icu_pair)    sign-off      +104.2 SS    0          +7.2 FF  0          0        none
 ========================= ============= ============ ========== ======== ========== ======== ==========
 
 The first-routed rows after placement come from the flow as committed with
@@ -75,7 +76,7 @@ pair-signoff.rst                        Ports on the pair's die edge, six bench 
 scan-order.rst                          Hold buffers by path class; chains ordered by clock leaf after the
                                         tree took hold buffers from 12,845 to 7,766
 release-1.0.rst                         make signoff from a clean clone with --release: SIGNOFF PASS
-                                        for icu
+                                        for icu; icu_pair fails its tool row and an unrecorded figure
 ======================================= =============================================================
 
 The file ``signoff.csv`` holds the main figures of the sign-off runs that

@@ -103,6 +103,39 @@ with their manifest in 53 s. They equal those of the working build, but for
 the GDS, whose library and structure records carry the time they were
 written (289 records differ, each a date).
 
-The release run of ``icu_pair`` on the same build was still running when
-this record was first written.
+The pair's run followed on the same build and ended as given below. The
+whole ``make signoff`` took 176 minutes.
+
+.. code-block:: text
+
+   signoff icu_pair       FAIL SIGNOFF FAIL icu_pair (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults   3087 s
+   make signoff: FAIL
+
+   FAIL  electrical   12 of 13 items passed, 35 s
+           fail port_buffers: 1374 ports meet logic with no buffer or pad between [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 3083 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       13 of 14 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): synth_cells
+
+Every other check of the pair passed: slack at SS, TT and FF in both modes
+(output setup +104.2 ps at SS, hold +7.2 ps at FF), parasitics of all 1,738
+nets, routing, DRC, LVS, IR drop (0.004 mV), power (80.7 mW), mutants (28 of
+30, 19 of 20), and levels against the macro's PASS of the same run.
+
+* ``electrical:port_buffers`` is the pair's one open row, a tool row. The
+  release bars fail every open row, so the pair is not signed off.
+  ``make port_buffers`` of the same run stands in for it.
+* ``record`` failed because the pair's size check, which the locked limits
+  now enable, gives a figure (``synth_cells`` = 0) that no recorded run had
+  written. A run of the size check alone with ``--record`` wrote it
+  afterwards; the release itself stays as it ended.
+
+**********
+Conclusion
+**********
+
+Release 1.0 (commit ``f84fcbb``): ``icu`` is signed off. ``icu_pair`` is
+not signed off, on its port-buffer tool row under the release bars and on
+the unrecorded size figure, which is now recorded.
 

@@ -23,5 +23,6 @@ icu_pair,max_delays_ns,5.352
 icu_pair,period_ns,1.176
 icu_pair,power_mw,80.696
 icu_pair,setup_slack_ns,0.10419
+icu_pair,synth_cells,0
 icu_pair,timed_endpoints,3290
 icu_pair,wire_length_um,3400.96

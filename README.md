@@ -20,8 +20,11 @@ TOPO and BPAR at the east band.
 
 **Release 1.0, commit `f84fcbb`.** `icu` is signed off: the release run
 ends `SIGNOFF PASS icu: 29 passed` under the release bars (`--release`), in modes func and shift, on a clean
-clone. The release run of `icu_pair` on the same build was still running at
-this commit; its verdict follows in runs/release-1.0.rst.
+clone. **`icu_pair` is not signed off**: its release run on the same build
+passed 28 checks and failed two, its one open row (the port-buffer tool
+row, which the release bars count as failed) and its record, which lacked
+the size figure that the pair's new planned size brings; that figure has
+since been recorded (runs/release-1.0.rst).
 
 **RTL freeze.** The RTL is frozen at commit `d907be1`, with the outline of
 320.76 x 160.38 um that 53% utilization gave at the floorplan (52.9%). Since
@@ -49,12 +52,12 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | SLVT at most 25% of cells | 10.5% of the routed cells | `make vt_mix` |
 | North and south pins at identical offsets and layers | 322 pairs and 204 edge straps aligned | `make pin_alignment` |
 | Two abutted copies meet setup and hold across the shared edge | worst hold +136.2 ps at FF, worst setup +298.7 ps at SS, with 25 ps of port skew either way | `make pair_timing` |
-| The pair meets its port budgets from the copies' mean arrival | worst setup +104.2 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | icu_pair slack, recorded run of runs/signoff.csv |
+| The pair meets its port budgets from the copies' mean arrival | worst setup +104.2 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | sign-off of icu_pair, slack |
 | Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.3 ps | `make pair_timing` |
 | Full scan, 16 chains | 16 chains (1,873 to 1,874 flops on core_clk, 2,116 on fab_clk), all shift in the routed netlist | `make scan_sim` |
 | No control output unknown after reset | 0 of 2,565 samples | `make xcheck` |
 | Coverage 90% of lines and branches | 98.5% of lines, 97.3% of branches | sign-off coverage |
-| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu`) | sign-off mutants |
+| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu`); 28 of 30 and 19 of 20 (`icu_pair`) | sign-off mutants |
 | Netlist equal to the RTL | final netlist proved equal to the synthesized one, register by register; against the RTL all 487 outputs and 26,923 of 30,224 register next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off equiv and rtl |
 | Power of the workload at TT (estimate, SRAMs typical only) | 40.3 mW a copy, 29.5 mW of it the SRAMs | sign-off power |
 
@@ -102,7 +105,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
 `make signoff` runs every step even after a failure, prints one line for
 each level and check, and exits 1 unless every check passes and each level
-ends `SIGNOFF PASS`. The macro's part of the release run (layouts, checks and the sign-off of `icu`) took 125 minutes. Each stage
+ends `SIGNOFF PASS`. The release run took 176 minutes, of which 125 went to
+the layouts, the checks and the sign-off of `icu`. Each stage
 runs again only when the checksums of its sources change, and the thread
 counts are fixed, so a rebuild repeats the layout exactly. The build folder
 `build/` is not part of the repository.

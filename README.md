@@ -18,7 +18,7 @@ SRAMs form the memory spine left of centre, with the streams and integrator
 around it, SHAKE/RATTLE to the north-west, SETTLE over the east half, and
 TOPO and BPAR at the east band.
 
-**Release 1.0, commit `f84fcbb`.** `icu` is signed off: the release run
+**Release 1.0, commit `f84fcbb` (tag `v1.0`).** `icu` is signed off: the release run
 ends `SIGNOFF PASS icu: 29 passed` under the release bars (`--release`), in modes func and shift, on a clean
 clone. **`icu_pair` is not signed off**: its release run on the same build
 passed 28 checks and failed two, its one open row (the port-buffer tool

@@ -330,3 +330,4 @@ signoff:
 
 # Hand-off views, the abutted pair and its flat timing
 include flow/pair.mk
+include flow/eco.mk

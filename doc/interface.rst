@@ -248,15 +248,18 @@ same cycle as ABORTED and is cleared only by a write of 1 to
 CONTROL.RELOADED or by the power-on reset of section 6.3. It reads 0 after
 power-up and keeps its value through a fabric reset alone.
 
-IRQ_STATUS and IRQ_ENABLE share the layout below. ``irq`` is high one
-``fab_clk`` cycle after any bit is set in both registers. STALE has no cause
-of its own, because IRQ_STATUS.ABORTED is set in the cycle that sets it.
+IRQ_STATUS and IRQ_ENABLE share the layout below, and bits [31:3] of both are
+reserved. ``irq`` is high one ``fab_clk`` cycle after any bit is set in both
+registers. STALE has no cause of its own, because IRQ_STATUS.ABORTED is set
+in the cycle that sets it.
 
 ====== ============ ===== =================================================================
 Bits   Field        Reset Description
 ====== ============ ===== =================================================================
 [0]    DONE         0     A step ended normally
 [1]    ABORTED      0     A step was ended by a core reset
+[2]    ITER_CAP     0     A step ended normally with a SHAKE batch stopped at 16
+                          iterations. Added in release 1.1
 ====== ============ ===== =================================================================
 
 2.3 Results
@@ -408,8 +411,9 @@ and runs the three phases:
 
 At the end of phase 3 the core sends the results. The fabric side then loads
 the result registers, sets STATUS.DONE and STATUS.ITER_CAP as reported,
-clears STATUS.BUSY and sets IRQ_STATUS.DONE, all in one cycle. The end of a
-step never waits for the chain.
+clears STATUS.BUSY and sets IRQ_STATUS.DONE, all in one cycle. When the
+step reports ITER_CAP, IRQ_STATUS.ITER_CAP is set in that cycle too. The end
+of a step never waits for the chain.
 
 4.2 Chain
 ---------
@@ -595,7 +599,8 @@ Reset          Behaviour
                clear. START is then refused until the host has loaded the
                positions and velocities again and written RELOADED, as section
                4.3 describes. With no step in progress DONE and STALE keep
-               their values. An outstanding window command is
+               their values. In either case IRQ_STATUS.ITER_CAP is not set
+               and keeps its value. An outstanding window command is
                abandoned and WIN_BUSY clears. A parameter write waiting for the
                command path ends with OKAY and reaches the core at bring-up, and
                a waiting START or WIN_CMD write ends with ERROR. When the reset

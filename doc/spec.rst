@@ -445,8 +445,10 @@ A step runs in three phases.
 
 At the end of phase 3 the core returns the step's status, kinetic energy sum,
 residual maximum, cycle count, dropped force words and SHAKE iterations to the
-register block, which raises ``irq`` if enabled. The end of a step never
-waits for the chain.
+register block, which raises ``irq`` if enabled. A step that ends with
+ITER_CAP set (section 4.6) raises an interrupt cause of its own, added in
+release 1.1, so that the host learns of a capped batch without reading the
+status after every step. The end of a step never waits for the chain.
 
 A core reset during a step abandons it after some atoms have been written in
 place, and a step repeated on the memories as they stand would advance those

@@ -16,12 +16,15 @@ export PLATFORM_DIR
 # Four-state reset check
 # ============================================================================
 
-# RTL and macro models as the design description lists them
-XCHECK_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/icu.json) \
-               tb/xcheck_tb.sv
+# RTL and macro models as the design description lists them; the ECO
+# names its patched copy
+XCHECK_DESIGN ?= designs/icu.json
+XCHECK_BENCH  ?= tb/xcheck_tb.sv
+XCHECK_FILES   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(XCHECK_DESIGN)) \
+                 $(XCHECK_BENCH)
 XCHECK_RUN   = $(SIM) sim --seed 1 --timescale 1ns/1ps
 
-$(CHECKS)/xcheck.f: designs/icu.json
+$(CHECKS)/xcheck.f: $(XCHECK_DESIGN)
 	mkdir -p $(CHECKS)
 	printf '%s\n' $(XCHECK_FILES) > $@
 

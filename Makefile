@@ -47,6 +47,12 @@ $(STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# A layout made elsewhere, such as the ECO's, is checked with
+# LAYOUT_RULES=no and OUT set to its folder: make then takes its database
+# as it stands and builds no stage of its own there.
+LAYOUT_RULES ?= yes
+
+ifeq ($(LAYOUT_RULES),yes)
 $(eval $(call stamp_rule,synth,designs/$(DESIGN).json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl))
 $(eval $(call stamp_rule,floorplan,flow/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp_rule,grid,flow/grid.tcl $(FLOW_COMMON)))
@@ -60,6 +66,7 @@ $(eval $(call stamp_rule,global_route,flow/global_route.tcl tools/hooks/global_r
 $(eval $(call stamp_rule,detail_route,flow/detail_route.tcl tools/hooks/detail_route.tcl $(FLOW_COMMON)))
 $(eval $(call stamp_rule,finish,flow/finish.tcl tools/hooks/finish.tcl $(FLOW_COMMON)))
 $(eval $(call stamp_rule,gds,flow/gds.py))
+endif
 $(eval $(call stamp_rule,clock_report,scripts/clock_report.tcl flow/settings.tcl $(SDC)))
 $(eval $(call stamp_rule,picture,flow/picture.tcl))
 $(eval $(call stamp_rule,picture_units,flow/picture_units.tcl flow/settings.tcl))
@@ -82,6 +89,8 @@ tools:
 # ============================================================================
 
 synth: $(OUT)/synth.v
+
+ifeq ($(LAYOUT_RULES),yes)
 
 $(OUT)/rtl.f: $(STAMPS)/synth.sha
 	mkdir -p $(OUT)
@@ -152,6 +161,8 @@ $(OUT)/final.gds: $(OUT)/final.odb $(STAMPS)/gds.sha
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(OUT)/final.def INPUTS_FILE=$(OUT)/gds_inputs.txt GDS_FILE=$@ \
 	    klayout -zz -r flow/gds.py > $(OUT)/gds.log 2>&1 || (tail -25 $(OUT)/gds.log; rm -f $@; exit 1)
 
+endif
+
 # Insertion delay and skew of the routed trees, one session a corner
 CLOCK_CORNERS := SS TT FF
 
@@ -202,9 +213,13 @@ $(OUT)/units.png: $(OUT)/final.odb $(STAMPS)/picture_units.sha
 # Checks
 # ============================================================================
 
-# Floorplan and scan targets on the placed design
-check_floorplan: $(OUT)/placed.odb
-	FLOORPLAN_DEF=$(OUT)/floorplan.def PLACED_DEF=$(OUT)/placed.def \
+# Floorplan and scan targets on the placed design, or on another stage's
+# against the floorplan that it grew from
+CHECK_STAGE    ?= placed
+FLOORPLAN_FROM ?= $(OUT)/floorplan.def
+
+check_floorplan: $(OUT)/$(CHECK_STAGE).odb
+	FLOORPLAN_DEF=$(FLOORPLAN_FROM) PLACED_DEF=$(OUT)/$(CHECK_STAGE).def \
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/check_floorplan.log 2>&1; \
 	    status=$$?; grep '^PASS\|^FAIL\|^check_floorplan\|chain ' $(OUT)/check_floorplan.log; exit $$status
 
@@ -241,6 +256,8 @@ ci:
 	$(MAKE) DESIGN=icu global_place || status=1; \
 	$(MAKE) DESIGN=icu early_icu > $(BUILD)/early_icu.log 2>&1 & early=$$!; \
 	signoff run signoff/icu.toml --only lock,design,bench,coverage,mutants || status=1; \
+	$(MAKE) eco_sources || status=1; \
+	signoff run signoff/icu_eco.toml --only lock,design,bench || status=1; \
 	$(MAKE) DESIGN=icu equivalence || status=1; \
 	$(MAKE) DESIGN=icu_pair early_icu_pair || status=1; \
 	$(MAKE) DESIGN=icu place check_floorplan || status=1; \
@@ -314,19 +331,19 @@ $(OUT)/handoff_%.sdc: $(OUT)/final.odb constraints/icu_%.sdc scripts/handoff_sdc
 	LAYOUT_DB=$(OUT)/final.odb SPEF_FILE=$(OUT)/final.spef MODE=$* SDC_OUT=$@ \
 	    $(PNR) -exit scripts/handoff_sdc.tcl > $(OUT)/handoff_$*.log 2>&1 || (tail -25 $(OUT)/handoff_$*.log; rm -f $@; exit 1)
 
-# GDS, LEF, Liberty, netlist, SPEF, SDC and the pin alignment of the macro,
-# with a manifest, in $(BUILD)/handoff
-handoff: $(OUT)/final.gds views $(OUT)/handoff_func.sdc $(OUT)/handoff_shift.sdc
+# GDS, LEF, Liberty, netlist, SPEF, SDC and the pin alignment of the
+# release 1.0 macro, with a manifest, in $(BUILD)/handoff_1v0
+handoff_1v0: $(OUT)/final.gds views $(OUT)/handoff_func.sdc $(OUT)/handoff_shift.sdc
 	$(MAKE) DESIGN=icu CHECK_STAGE=final pin_alignment
-	scripts/handoff.sh $(BUILD) $(BUILD)/handoff
+	scripts/handoff.sh $(BUILD) $(BUILD)/handoff_1v0
 
-# Both levels from this build folder to GDS, their whole sign-off runs and
-# the project's own checks, with a summary; SIGNOFF_FLAGS may add --release
-# or --record. From a clean checkout, build/ starts empty.
-signoff:
+# Release 1.0 alone: both levels to GDS, their whole sign-off runs and the
+# project's own checks, with a summary; SIGNOFF_FLAGS may add --release or
+# --record. From a clean checkout, build/ starts empty.
+signoff_1v0:
 	BUILD=$(BUILD) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" MAKE="$(MAKE)" scripts/signoff_levels.sh
 
-.PHONY: handoff signoff
+.PHONY: handoff_1v0 signoff_1v0
 
 # Hand-off views, the abutted pair and its flat timing
 include flow/pair.mk

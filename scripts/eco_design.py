@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--source", required=True)
 parser.add_argument("--copy", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--plusarg", action="append", default=[], help="a bench run that the patch adds")
 args = parser.parse_args()
 
 
@@ -24,6 +25,7 @@ with open(args.source) as file:
 
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["bench"]["plusargs"] += [plusarg for plusarg in args.plusarg if plusarg not in design["bench"]["plusargs"]]
 
 with open(args.out, "w") as file:
     json.dump(design, file, indent=2)

@@ -3,31 +3,35 @@
 # handoff.sh  Hand-off folder of the macro with its manifest
 # ============================================================================
 
-# Usage: scripts/handoff.sh BUILD_FOLDER HANDOFF_FOLDER
+# Usage: scripts/handoff.sh BUILD_FOLDER HANDOFF_FOLDER [LAYOUT_FOLDER [RELEASE]]
+# LAYOUT_FOLDER is the macro's folder under BUILD_FOLDER (icu, or icu_eco
+# after the ECO).
 
 set -eu
 
 build=$1
 handoff=$2
-views=$build/icu/views
+layout=${3:-icu}
+release=${4:-}
+views=$build/$layout/views
 
 # file in the hand-off folder, its source, and its corner
 files=(
-    "icu.gds               $build/icu/final.gds               all"
-    "icu.lef               $views/icu.lef                     all"
-    "icu_SS.lib            $views/icu_SS.lib                  SS"
-    "icu_TT.lib            $views/icu_TT.lib                  TT"
-    "icu_FF.lib            $views/icu_FF.lib                  FF"
-    "icu.v                 $views/icu.v                       all"
-    "icu_SS.spef           $views/icu_SS.spef                 SS"
-    "icu_TT.spef           $views/icu_TT.spef                 TT"
-    "icu_FF.spef           $views/icu_FF.spef                 FF"
-    "icu_func.sdc          $build/icu/handoff_func.sdc        all"
-    "icu_shift.sdc         $build/icu/handoff_shift.sdc       all"
-    "icu_arrival_SS.tcl    $views/icu_SS_arrival.tcl          SS"
-    "icu_arrival_TT.tcl    $views/icu_TT_arrival.tcl          TT"
-    "icu_arrival_FF.tcl    $views/icu_FF_arrival.tcl          FF"
-    "pin_alignment.txt     $build/icu/pin_alignment.txt       all"
+    "icu.gds               $build/$layout/final.gds              all"
+    "icu.lef               $views/icu.lef                        all"
+    "icu_SS.lib            $views/icu_SS.lib                     SS"
+    "icu_TT.lib            $views/icu_TT.lib                     TT"
+    "icu_FF.lib            $views/icu_FF.lib                     FF"
+    "icu.v                 $views/icu.v                          all"
+    "icu_SS.spef           $views/icu_SS.spef                    SS"
+    "icu_TT.spef           $views/icu_TT.spef                    TT"
+    "icu_FF.spef           $views/icu_FF.spef                    FF"
+    "icu_func.sdc          $build/$layout/handoff_func.sdc       all"
+    "icu_shift.sdc         $build/$layout/handoff_shift.sdc      all"
+    "icu_arrival_SS.tcl    $views/icu_SS_arrival.tcl             SS"
+    "icu_arrival_TT.tcl    $views/icu_TT_arrival.tcl             TT"
+    "icu_arrival_FF.tcl    $views/icu_FF_arrival.tcl             FF"
+    "pin_alignment.txt     $build/$layout/pin_alignment.txt      all"
 )
 
 commit=$(git rev-parse HEAD)
@@ -40,6 +44,9 @@ mkdir -p "$handoff"
 manifest=$handoff/MANIFEST.txt
 {
     echo "ICU hand-off views"
+    if [ -n "$release" ]; then
+        echo "release $release"
+    fi
     echo "commit  $commit"
     echo "built   $(date -u +%Y-%m-%dT%H:%M:%SZ)"
     echo

@@ -2,7 +2,7 @@
 # port_buffers.tcl  Buffer behind every signal port of the macro
 # ============================================================================
 
-# Environment: LAYOUT_DB (laypnr database) or NETLIST (Verilog, with
+# Environment: LAYOUT_DB (layout database) or NETLIST (Verilog, with
 # PLATFORM_DIR for the cell views), REPORT_FILE
 
 # Stands in at the pair, whose sign-off sees each copy as its view: every

@@ -19,7 +19,17 @@ carries AHB-Lite, the interrupt, scan, clocks and resets. Ports and
 registers are specified in the ICU Interface, and the design, floorplan and
 clocking in the ICU Specification.
 
-The macro is signed off in release 1.0 (commit f84fcbb). The release run
+Release 1.1 adds the ITER_CAP interrupt cause (IRQ_STATUS and IRQ_ENABLE
+bit 2, ICU Interface, section 2.2) by an ECO on the routed release 1.0
+layout. The outline, pins, pin order, clock tree and the place of every
+release 1.0 cell are unchanged. 296 cells were added in free sites of the
+register block's area and 37 removed, and the ``fab_clk`` scan chain
+(chain 15) holds 2,118 flops. The views of release 1.1 replace those of
+release 1.0 in the node. On them the pair's boundary arcs lie within 1.3 ps
+of flat timing at SS, TT and FF, as on release 1.0's (section 3.4).
+runs/eco-iter-cap.rst records the change.
+
+The macro was signed off in release 1.0 (commit f84fcbb). The release run
 built it from a clean clone and ended ``SIGNOFF PASS icu: 29 passed`` under the release bars in modes ``func`` and
 ``shift``. A copy holds 153,012 placed cells and the six SRAMs, and a step
 of the specification's load takes 3,158 cycles. Of the routed cells 10.5%

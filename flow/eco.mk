@@ -133,3 +133,14 @@ signoff:
 	BUILD=$(BUILD) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" MAKE="$(MAKE)" scripts/signoff_eco.sh
 
 .PHONY: handoff signoff
+
+# The ECO's cells over the register block, for the record
+$(eval $(call pair_stamp,$(ECO_OUT),picture_eco,flow/picture_eco.tcl flow/settings.tcl))
+
+picture_eco: $(ECO_OUT)/eco.png
+
+$(ECO_OUT)/eco.png: $(ECO_OUT)/final.odb $(ECO_OUT)/stamps/picture_eco.sha
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_OUT)/final.def IMAGE_FILE=$@ \
+	    openroad -no_init -gui -exit flow/picture_eco.tcl > $(ECO_OUT)/picture_eco.log 2>&1 || (tail -25 $(ECO_OUT)/picture_eco.log; exit 1)
+
+.PHONY: picture_eco

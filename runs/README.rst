@@ -39,6 +39,8 @@ scan-order (grt)          global route  +8.6         0          +8.2     1 edge 
 scan-order (drt)          GDS           +11.6        0          +7.8     1 edge     0        31,000
 release-1.0 (icu)         signed off    +21.6 SS     0          +8.3 FF  1 edge     0        30,835
 release-1.0 (icu_pair)    sign-off      +104.2 SS    0          +7.2 FF  0          0        none
+eco-iter-cap (eco)        GDS           +11.5        0          +7.8     none       0        31,022
+eco-iter-cap (sign-off)   sign-off      +21.4 SS     0          +8.3 FF  none       not run  30,857
 ========================= ============= ============ ========== ======== ========== ======== ==========
 
 The first-routed rows after placement come from the flow as committed with
@@ -77,6 +79,8 @@ scan-order.rst                          Hold buffers by path class; chains order
                                         tree took hold buffers from 12,845 to 7,766
 release-1.0.rst                         make signoff from a clean clone with --release: SIGNOFF PASS
                                         for icu; icu_pair fails its tool row and an unrecorded figure
+eco-iter-cap.rst                        ITER_CAP cause by ECO on the routed release 1.0 macro: 296 cells
+                                        added, 37 removed, none moved; timing, frozen and checks pass
 ======================================= =============================================================
 
 The file ``signoff.csv`` holds the main figures of the sign-off runs that

@@ -172,9 +172,9 @@ reason = "shift mode bypasses the reset synchronizers; the tester holds the rese
 # Power
 # ============================================================================
 
-# Each copy draws the power of the ICU's own run on the scan-ordered layout
-# (40.348 mW at TT with the workload, the recorded run of runs/signoff.csv).
+# Each copy draws the power of the ECO's own run (40.359 mW at TT with the
+# workload, the recorded run of runs/signoff.csv).
 # The pair counts a copy's power from that run only once it has passed, so
 # the figure is given here.
 [power]
-macro_mw.icu = 40.348
+macro_mw.icu = 40.359

@@ -18,17 +18,22 @@ SRAMs form the memory spine left of centre, with the streams and integrator
 around it, SHAKE/RATTLE to the north-west, SETTLE over the east half, and
 TOPO and BPAR at the east band.
 
-**Release 1.0, commit `f84fcbb` (tag `v1.0`).** `icu` is signed off: the release run
-ends `SIGNOFF PASS icu: 29 passed` under the release bars (`--release`), in modes func and shift, on a clean
-clone. **`icu_pair` is not signed off**: its release run on the same build
-passed 28 checks and failed two, its one open row (the port-buffer tool
-row, which the release bars count as failed) and its record, which lacked
-the size figure that the pair's new planned size brings; that figure has
-since been recorded (runs/release-1.0.rst).
+**Release 1.1.** Release 1.1 adds the ITER_CAP interrupt cause
+(IRQ_STATUS and IRQ_ENABLE bit 2) to the routed release 1.0 macro as an
+ECO: 296 cells added and 37 removed in the register block's area, no start
+cell moved, 615 nets routed again (runs/eco-iter-cap.rst).
+
+**Release 1.0, commit `f84fcbb`.** `icu` was signed off from a clean clone
+(`SIGNOFF PASS icu: 29 passed` under the release bars); `icu_pair` was not,
+on its port-buffer tool row (runs/release-1.0.rst). `make signoff_1v0`
+still builds and signs off release 1.0 alone, since its RTL, bench,
+scripts, constraints and configurations are unchanged; the ECO's RTL and
+bench changes are patches in eco/ that make applies to a copy.
 
 **RTL freeze.** The RTL is frozen at commit `d907be1`, with the outline of
 320.76 x 160.38 um that 53% utilization gave at the floorplan (52.9%). Since
-then the layout changed (scan order by clock leaf), not the RTL.
+then the layout changed (scan order by clock leaf), and release 1.1 changed
+the register block by ECO only.
 
 ## Targets and results
 
@@ -71,11 +76,14 @@ with scan stitching and the scan order by clock leaf, the clock tree and
 routing, the hand-off views (`make handoff`), the pair's layout with its
 shared-edge wires, its port budgets from the copies' mean arrival and its
 flat timing, `make signoff`, CI, and the review table with every finding of
-both reviews.
+both reviews. Release 1.1 closes the ITER_CAP ECO: the RTL and bench
+patches, the ECO stage on the routed database, its own sign-off
+configuration with a frozen table and goals, the pair on the ECO's views,
+and the project's checks on the ECO's layout.
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
-- `icu_pair`: the port-buffer check reads each copy as its view and finds
+- `icu_pair` and `icu_pair_eco`: the port-buffer check reads each copy as its view and finds
   no buffer between a pair port and the copy pin it meets. The copy buffers
   every such pin itself (`make port_buffers`), and the node puts no cell
   between copies, so the item stays as a tool row.
@@ -87,6 +95,12 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
   reasoning and the side-by-side runs of runs/bench-mutants.rst, none of
   the survivors at either level changes an output, so no directed case was
   added; sign-off's own proofs decided none of them.
+- In the cycle in which a core reset begins, a step's result that reaches
+  the fabric side in that cycle sets IRQ_STATUS.DONE while STATUS shows the
+  step aborted with DONE clear. The bench's reset sweep found it in 5 of 40
+  reset times on the patched RTL. The patch does not touch that logic, so
+  release 1.0 has it too by reasoning; no run of release 1.0 showed it
+  (runs/eco-iter-cap.rst).
 - The design is 2.6 times the statement of work's estimate of about 50,000
   cells. SETTLE alone is 57,000 cells, since one water every eight cycles
   needs at least 16 multipliers. The ICU Specification, section 12, gives
@@ -94,8 +108,12 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
 ## Use
 
-    make signoff        # both levels from an empty build folder to GDS, checks and sign-off
-    make handoff        # GDS, LEF, Liberty, netlist, SPEF, SDC, pin report and manifest in build/handoff/
+    make signoff        # release 1.1 from an empty build folder: release 1.0's layout, the ECO, the pair, checks and sign-off
+    make signoff_1v0    # release 1.0 alone: both levels to GDS, checks and sign-off of icu and icu_pair
+    make handoff        # the ECO's GDS, LEF, Liberty, netlist, SPEF, SDC, pin report and manifest in build/handoff/
+    make handoff_1v0    # the same of release 1.0 in build/handoff_1v0/
+    make eco_sources eco_synth eco eco_gds      # patched copy, its synthesis, the ECO stage, finish and GDS
+    make eco_views eco_pair eco_pair_timing     # the ECO's views, the pair on them and its flat timing
     make synth place picture check_floorplan   # synthesis and layout through placement
     make layout picture_units                   # clock tree, routing, GDS, clock report, picture
     make DESIGN=icu views                       # LEF, Liberty at SS, TT, FF, netlist, SPEF, mean arrivals
@@ -103,13 +121,15 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
     make xcheck scan_sim hold_buffers port_buffers
     make ci                                     # the CI checks (the test command)
 
+The project's checks run on the ECO's layout through the same targets with
+`OUT=build/icu_eco LAYOUT_RULES=no`, as scripts/signoff_eco.sh shows.
 `make signoff` runs every step even after a failure, prints one line for
 each level and check, and exits 1 unless every check passes and each level
-ends `SIGNOFF PASS`. The release run took 176 minutes, of which 125 went to
-the layouts, the checks and the sign-off of `icu`. Each stage
-runs again only when the checksums of its sources change, and the thread
-counts are fixed, so a rebuild repeats the layout exactly. The build folder
-`build/` is not part of the repository.
+ends `SIGNOFF PASS`. Release 1.0's run took 176 minutes here and 255 on
+another machine, so the time varies with the machine. Each stage runs again only when the
+checksums of its sources change, and the thread counts are fixed, so a
+rebuild repeats the layout exactly. The build folder `build/` is not part
+of the repository.
 
 ## Tools
 

@@ -349,7 +349,7 @@ foreach entry $registers {
     }
     [$inst findITerm CLK] connect $nearest
     touch $nearest
-    puts "eco      $name in chain $chain behind [$neighbour getName], clock $nearest"
+    puts "eco      $name in chain $chain behind [$neighbour getName], clock [$nearest getName]"
 }
 
 set listing [open $build_dir/scan_order.txt w]

@@ -44,9 +44,12 @@ database by query:
 5. Only the touched nets lose their wires. An incremental global route
    and the detailed route then route them with every other wire kept.
 
-The stage runs in about three minutes and repeats exactly: a second run
-from the same sources gave a byte-identical final DEF. The finish stage,
-GDS merge and views then run as in the release.
+The finish stage, GDS merge and views then run as in the release. In a
+build from a clean clone of commit 4746753 the patched synthesis took about
+a minute, the cone extraction 3 s, the ECO stage 12 s, the finish stage 9 s
+and the GDS merge 2 minutes. That build's final
+DEFs of release 1.0 and of the ECO equalled, byte for byte, those of the
+working build, so the ECO repeats exactly.
 
 *******
 Change

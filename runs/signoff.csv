@@ -13,6 +13,20 @@ icu,setup_slack_ns,0.021568
 icu,synth_cells,132056
 icu,timed_endpoints,153177
 icu,wire_length_um,1.15194e+06
+icu_eco,bench_step_cycles,3158
+icu_eco,cell_area_um2,24448.4
+icu_eco,core_area_um2,50753
+icu_eco,die_area_um2,51443.5
+icu_eco,excepted_endpoints,106992
+icu_eco,exceptions,16
+icu_eco,hold_slack_ns,0.008296
+icu_eco,max_delays_ns,5.352
+icu_eco,period_ns,1.176
+icu_eco,power_mw,40.3587
+icu_eco,setup_slack_ns,0.021416
+icu_eco,synth_cells,130925
+icu_eco,timed_endpoints,153187
+icu_eco,wire_length_um,1.15856e+06
 icu_pair,cell_area_um2,0
 icu_pair,core_area_um2,105864
 icu_pair,die_area_um2,105864
@@ -26,3 +40,16 @@ icu_pair,setup_slack_ns,0.10419
 icu_pair,synth_cells,0
 icu_pair,timed_endpoints,3290
 icu_pair,wire_length_um,3400.96
+icu_pair_eco,cell_area_um2,0
+icu_pair_eco,core_area_um2,105864
+icu_pair_eco,die_area_um2,105864
+icu_pair_eco,excepted_endpoints,50
+icu_pair_eco,exceptions,18
+icu_pair_eco,hold_slack_ns,0.007174
+icu_pair_eco,max_delays_ns,5.352
+icu_pair_eco,period_ns,1.176
+icu_pair_eco,power_mw,80.718
+icu_pair_eco,setup_slack_ns,0.10419
+icu_pair_eco,synth_cells,0
+icu_pair_eco,timed_endpoints,3290
+icu_pair_eco,wire_length_um,3400.96

@@ -231,5 +231,20 @@ its comparison, and the item stays listed in the pending list. The patch
 does not touch that logic, so release 1.0 has it too by reasoning, but no
 run of release 1.0 showed it.
 
-DRC, LVS, IR drop and the remaining checks of the ECO's layout were left
-to the whole sign-off run of the release.
+DRC, LVS, IR drop and the remaining checks of the ECO's layout ran in the
+whole sign-off run of the release (runs/release-1.1.rst), which ended
+``SIGNOFF PASS icu_eco: 30 passed``. Its layout figures against release
+1.0's are given below.
+
+=============================== ====================== ======================
+Figure                          Release 1.0            Release 1.1 (ECO)
+=============================== ====================== ======================
+Placed cells                    153,012                153,271
+Cell area                       24,426.6 um2           24,448.4 um2
+Wire length                     1,151,940 um           1,158,559 um
+Routing, DRC (deck)             0 and 0 violations     0 and 0 violations
+LVS                             passed                 passed
+IR drop VDD, VSS                1.61%, 1.62%           1.61%, 1.62%
+Power at TT, workload           40.35 mW               40.36 mW
+Equivalence, registers          30,224 proved          30,226 proved
+=============================== ====================== ======================

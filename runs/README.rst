@@ -41,6 +41,7 @@ release-1.0 (icu)         signed off    +21.6 SS     0          +8.3 FF  1 edge 
 release-1.0 (icu_pair)    sign-off      +104.2 SS    0          +7.2 FF  0          0        none
 eco-iter-cap (eco)        GDS           +11.5        0          +7.8     none       0        31,022
 eco-iter-cap (sign-off)   sign-off      +21.4 SS     0          +8.3 FF  none       not run  30,857
+release-1.1 (icu_eco)     signed off    +21.4 SS     0          +8.3 FF  1 edge     0        30,857
 ========================= ============= ============ ========== ======== ========== ======== ==========
 
 The first-routed rows after placement come from the flow as committed with
@@ -48,7 +49,9 @@ the clock tree and routing stages; its placement differs from the trial
 placement in the width of the side pins and the gaps between the SRAMs of a pair (runs/detail-route-pins.rst).
 Layout slack is the worst of the slow and fast corners as the flow loads
 them, sign-off slack is that of mode func at each corner alone. The pair's
-figures are of the shared edge with 25 ps of port skew either way.
+figures are of the shared edge with 25 ps of port skew either way. The
+ECO's rows count only its own incremental route for overflow; the release
+1.1 row keeps the one edge of release 1.0's global route, under the ECO.
 
 The records are listed below.
 
@@ -81,6 +84,8 @@ release-1.0.rst                         make signoff from a clean clone with --r
                                         for icu; icu_pair fails its tool row and an unrecorded figure
 eco-iter-cap.rst                        ITER_CAP cause by ECO on the routed release 1.0 macro: 296 cells
                                         added, 37 removed, none moved; timing, frozen and checks pass
+release-1.1.rst                         make signoff from a clean clone with --release: SIGNOFF PASS
+                                        for icu_eco; icu_pair_eco fails its port-buffer tool row
 ======================================= =============================================================
 
 The file ``signoff.csv`` holds the main figures of the sign-off runs that

@@ -18,7 +18,13 @@ SRAMs form the memory spine left of centre, with the streams and integrator
 around it, SHAKE/RATTLE to the north-west, SETTLE over the east half, and
 TOPO and BPAR at the east band.
 
-**Release 1.1.** Release 1.1 adds the ITER_CAP interrupt cause
+**Release 1.1, commit `6fa508f`.** `icu_eco` is signed off: the release
+run of `make signoff SIGNOFF_FLAGS=--release` on a clean clone ended
+`SIGNOFF PASS icu_eco: 30 passed` under the release bars, with every
+project check passing on the ECO's layout (runs/release-1.1.rst).
+**`icu_pair_eco` is not signed off**: its electrical check fails on the
+port-buffer tool row, which the release bars count as failed, as at
+release 1.0. Release 1.1 adds the ITER_CAP interrupt cause
 (IRQ_STATUS and IRQ_ENABLE bit 2) to the routed release 1.0 macro as an
 ECO: 296 cells added and 37 removed in the register block's area, no start
 cell moved, 615 nets routed again (runs/eco-iter-cap.rst).
@@ -37,34 +43,36 @@ the register block by ECO only.
 
 ## Targets and results
 
-The figures below come from the release run, `make signoff` with
-`SIGNOFF_FLAGS=--release` on a clean clone of commit
-`f84fcbb` (runs/release-1.0.rst), unless a row names another run.
+The figures below come from the release 1.1 run, `make signoff` with
+`SIGNOFF_FLAGS=--release` on a clean clone of commit `6fa508f`
+(runs/release-1.1.rst), on the ECO's layout, unless a row names another
+run. Release 1.0's figures are in runs/release-1.0.rst.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in modes func and shift at SS, TT and FF, worst +21.6 ps at SS in func, +126.6 ps in shift | sign-off slack, 36 of 36 items |
+| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in modes func and shift at SS, TT and FF, worst +21.4 ps at SS in func, +126.6 ps in shift | sign-off slack, 36 of 36 items |
 | Hold at FF (and SS, TT), 8 ps uncertainty | met, worst +8.3 ps at FF | sign-off slack |
 | Step of the stated load within 3,300 cycles | 3,158 cycles (largest of four workload steps) | bench run workload |
-| About 50,000 placed cells (estimate) | 132,056 synthesized cells; 153,012 placed with the clock tree, repair and 7,766 hold buffers | sign-off size and placement, `make hold_buffers` |
-| Planned size (ICU Specification, section 12): 132,062 instances, the six SRAMs among them; at most 1.5 times the locked 100,000 cells | 132,056 cells and six SRAMs | sign-off size |
+| About 50,000 placed cells (estimate) | 130,925 synthesized cells; 153,271 placed with the clock tree, repair and 7,766 hold buffers | sign-off size and placement, `make hold_buffers` |
+| Planned size (ICU Specification, section 12): 132,062 instances, the six SRAMs among them; at most 1.5 times the locked 100,000 cells | 130,925 cells and six SRAMs | sign-off size |
 | Outline 320.76 x 160.38 um (locked die-area goal), 53% utilization | 51,443 um2, 52.9% at the floorplan, 60.8% routed | sign-off goals, `make vt_mix` |
-| Clock insertion at most 350 ps, skew within 80 ps | 313.8 ps latest and 38.7 ps skew at SS over every register and SRAM clock pin | `make clock_report` |
+| Clock insertion at most 350 ps, skew within 80 ps | 313.8 ps latest and 38.6 ps skew at SS over every register and SRAM clock pin | `make clock_report` |
 | Edge registers within 10 ps of each other and of the mean arrival | 1.8 ps apart; earliest north register 2.9, 2.0 and 1.9 ps ahead of the mean at SS, TT and FF | `make clock_report` |
 | Signals on M1 to M7, M8 and M9 for power; no global-route overflow | 0 router violations after detailed routing, which started with one gcell edge one track over its reduced capacity (open) | sign-off routing, runs/global-route.rst |
 | Static IR drop 2% for icu (3% per rail shared) | 1.61% VDD, 1.62% VSS (11.2 and 11.3 mV at BPAR) | sign-off ir |
 | SLVT at most 25% of cells | 10.5% of the routed cells | `make vt_mix` |
 | North and south pins at identical offsets and layers | 322 pairs and 204 edge straps aligned | `make pin_alignment` |
 | Two abutted copies meet setup and hold across the shared edge | worst hold +136.2 ps at FF, worst setup +298.7 ps at SS, with 25 ps of port skew either way | `make pair_timing` |
-| The pair meets its port budgets from the copies' mean arrival | worst setup +104.2 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | sign-off of icu_pair, slack |
+| The pair meets its port budgets from the copies' mean arrival | worst setup +104.2 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | sign-off of icu_pair_eco, slack |
 | Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.3 ps | `make pair_timing` |
-| Full scan, 16 chains | 16 chains (1,873 to 1,874 flops on core_clk, 2,116 on fab_clk), all shift in the routed netlist | `make scan_sim` |
+| Full scan, 16 chains | 16 chains (1,873 to 1,874 flops on core_clk, 2,118 on fab_clk), all shift in the routed netlist | `make scan_sim` |
 | No control output unknown after reset | 0 of 2,565 samples | `make xcheck` |
 | Coverage 90% of lines and branches | 98.5% of lines, 97.3% of branches | sign-off coverage |
-| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu`); 28 of 30 and 19 of 20 (`icu_pair`) | sign-off mutants |
-| Netlist equal to the RTL | final netlist proved equal to the synthesized one, register by register; against the RTL all 487 outputs and 26,923 of 30,224 register next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off equiv and rtl |
-| Power of the workload at TT (estimate, SRAMs typical only) | 40.3 mW a copy, 29.5 mW of it the SRAMs | sign-off power |
+| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu_eco`); the pair's passed (runs/release-1.1.rst) | sign-off mutants |
+| ECO frozen: no start cell moved, ports, pins, outline and clock tree kept | cells moved 0, added 296, removed 37, nets rerouted 615, each at its bound | sign-off frozen and goals of icu_eco |
+| Netlist equal to the RTL | the ECO's netlist proved equal to the patched netlist, register by register; against the patched RTL all 487 outputs and 26,940 of 30,226 register next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off equiv and rtl |
+| Power of the workload at TT (estimate, SRAMs typical only) | 40.4 mW a copy, 29.5 mW of it the SRAMs | sign-off power |
 
 ## Closed and open
 

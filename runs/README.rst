@@ -42,6 +42,7 @@ release-1.0 (icu_pair)    sign-off      +104.2 SS    0          +7.2 FF  0      
 eco-iter-cap (eco)        GDS           +11.5        0          +7.8     none       0        31,022
 eco-iter-cap (sign-off)   sign-off      +21.4 SS     0          +8.3 FF  none       not run  30,857
 release-1.1 (icu_eco)     signed off    +21.4 SS     0          +8.3 FF  1 edge     0        30,857
+release-1.1 (icu_pair)    sign-off      +104.2 SS    0          +7.2 FF  0          0        none
 ========================= ============= ============ ========== ======== ========== ======== ==========
 
 The first-routed rows after placement come from the flow as committed with

@@ -117,11 +117,13 @@ edge register clocked from the port, a loaded north pin against the view,
 a moved north pin, the ECO's synthesized netlist without port buffers and
 an SRAM turned against its pair.
 
-The pair's run followed on the same build. When this record was written,
-its DRC check was still running. Every other check had passed except
-electrical, on its one open row (the port-buffer tool row, which the
-release bars count as failed), so ``icu_pair_eco`` is not signed off, as
-``icu_pair`` was not in release 1.0. Its lines so far are given below.
+The pair's run followed on the same build and ended as given below. Every
+check passed but electrical, on its one open row (the port-buffer tool row,
+which the release bars count as failed), so ``icu_pair_eco`` is not signed
+off, as ``icu_pair`` was not in release 1.0. Unlike release 1.0's pair, its
+record passed, and its levels check read the ECO's own run through the
+macro's ``report`` entry and found it PASS on the same GDS and RTL. The
+whole ``make signoff`` took 171 minutes and exited 1 on the pair.
 
 .. code-block:: text
 
@@ -131,3 +133,27 @@ release bars count as failed), so ``icu_pair_eco`` is not signed off, as
    PASS  ir           2 of 2 items passed, 678 s
    PASS  lvs          7 of 7 items passed, 879 s
    PASS  mutants      2 of 2 items passed, 1650 s
+   PASS  drc          3 of 3 items passed, 2848 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF FAIL icu_pair_eco (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The pair's figures equal release 1.0's: output setup +104.2 ps at SS, hold
++45.0 ps at SS and +7.2 ps at FF, 80.72 mW for two copies at TT, mutants 28
+of 30 and 19 of 20, DRC and LVS clean. The levels item reads
+``icu pass build/signoff/icu_eco/report.json says PASS``.
+
+****
+Open
+****
+
+- ``icu_pair_eco:electrical:port_buffers`` stays a tool row, with the
+  ECO's ``make port_buffers`` (987 buffered, 18 tied, 25 unread, none bare)
+  standing in.
+- The rows of release 1.0 stay: one gcell edge over its reduced capacity
+  in the global route under the ECO, and no margin on the mutants (26 of
+  30).
+- The bench run ``interrupts`` found IRQ_STATUS.DONE set at a core reset in
+  the cycle of a step's end (runs/eco-iter-cap.rst), listed as
+  ``icu-done-cause-at-core-reset``.

@@ -22,9 +22,11 @@ TOPO and BPAR at the east band.
 run of `make signoff SIGNOFF_FLAGS=--release` on a clean clone ended
 `SIGNOFF PASS icu_eco: 30 passed` under the release bars, with every
 project check passing on the ECO's layout (runs/release-1.1.rst).
-**`icu_pair_eco` is not signed off**: its electrical check fails on the
-port-buffer tool row, which the release bars count as failed, as at
-release 1.0. Release 1.1 adds the ITER_CAP interrupt cause
+**`icu_pair_eco` is not signed off**: its run passed 29 checks, its record
+and its levels check against the ECO's run among them, and failed only
+electrical, on the port-buffer tool row that the release bars count as
+failed, as at release 1.0. `make signoff` took 171 minutes here, and
+exits 1 on the pair. Release 1.1 adds the ITER_CAP interrupt cause
 (IRQ_STATUS and IRQ_ENABLE bit 2) to the routed release 1.0 macro as an
 ECO: 296 cells added and 37 removed in the register block's area, no start
 cell moved, 615 nets routed again (runs/eco-iter-cap.rst).
@@ -69,7 +71,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Full scan, 16 chains | 16 chains (1,873 to 1,874 flops on core_clk, 2,118 on fab_clk), all shift in the routed netlist | `make scan_sim` |
 | No control output unknown after reset | 0 of 2,565 samples | `make xcheck` |
 | Coverage 90% of lines and branches | 98.5% of lines, 97.3% of branches | sign-off coverage |
-| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu_eco`); the pair's passed (runs/release-1.1.rst) | sign-off mutants |
+| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu_eco`); 28 of 30 and 19 of 20 (`icu_pair_eco`) | sign-off mutants |
 | ECO frozen: no start cell moved, ports, pins, outline and clock tree kept | cells moved 0, added 296, removed 37, nets rerouted 615, each at its bound | sign-off frozen and goals of icu_eco |
 | Netlist equal to the RTL | the ECO's netlist proved equal to the patched netlist, register by register; against the patched RTL all 487 outputs and 26,940 of 30,226 register next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off equiv and rtl |
 | Power of the workload at TT (estimate, SRAMs typical only) | 40.4 mW a copy, 29.5 mW of it the SRAMs | sign-off power |

@@ -144,6 +144,16 @@ The pair's figures equal release 1.0's: output setup +104.2 ps at SS, hold
 of 30 and 19 of 20, DRC and LVS clean. The levels item reads
 ``icu pass build/signoff/icu_eco/report.json says PASS``.
 
+``make handoff`` in the same clone then wrote the ECO's 15 hand-off files
+with their manifest, whose head reads as below.
+
+.. code-block:: text
+
+   ICU hand-off views
+   release 1.1
+   commit  6fa508fc48290f4c21d8d02f878684707ef8d53a
+   handoff: PASS  15 files in build/handoff, listed in build/handoff/MANIFEST.txt
+
 ****
 Open
 ****

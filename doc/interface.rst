@@ -256,7 +256,8 @@ in the cycle that sets it.
 ====== ============ ===== =================================================================
 Bits   Field        Reset Description
 ====== ============ ===== =================================================================
-[0]    DONE         0     A step ended normally
+[0]    DONE         0     A step ended normally. A step whose end meets a core reset is
+                          aborted and does not set it (changed in release 1.2)
 [1]    ABORTED      0     A step was ended by a core reset
 [2]    ITER_CAP     0     A step ended normally with a SHAKE batch stopped at 16
                           iterations. Added in release 1.1
@@ -540,6 +541,13 @@ RELOADED while a window write is outstanding    STALE clears at once. A START wr
                                                 reloaded word
 RELOADED in the cycle that a core reset ends a  STALE is set. The end of the step wins
 step
+Step end result and the first cycle of a core   The core reset wins. The step is aborted as
+reset in one ``fab_clk`` cycle                  section 6.3 gives: ABORTED and
+                                                IRQ_STATUS.ABORTED are set, while DONE,
+                                                ITER_CAP, IRQ_STATUS.DONE and
+                                                IRQ_STATUS.ITER_CAP keep their values. Changed
+                                                in release 1.2, since releases 1.0 and 1.1 also
+                                                set IRQ_STATUS.DONE
 Window command while STALE is set               Executed as usual, so that the memories can be
                                                 loaded again
 =============================================== ==================================================
@@ -599,8 +607,11 @@ Reset          Behaviour
                clear. START is then refused until the host has loaded the
                positions and velocities again and written RELOADED, as section
                4.3 describes. With no step in progress DONE and STALE keep
-               their values. In either case IRQ_STATUS.ITER_CAP is not set
-               and keeps its value. An outstanding window command is
+               their values. In either case IRQ_STATUS.DONE and
+               IRQ_STATUS.ITER_CAP are not set and keep their values, also
+               for a step whose end result reaches the fabric side in the
+               first cycle of the reset (changed in release 1.2; section 5).
+               An outstanding window command is
                abandoned and WIN_BUSY clears. A parameter write waiting for the
                command path ends with OKAY and reaches the core at bring-up, and
                a waiting START or WIN_CMD write ends with ERROR. When the reset

@@ -455,7 +455,10 @@ place, and a step repeated on the memories as they stand would advance those
 atoms twice. The register block therefore sets STALE together with ABORTED
 and answers START with ERROR until the host has loaded the positions and
 velocities again and written RELOADED. The interface specification, section
-4.3, gives the order of the restart.
+4.3, gives the order of the restart. A step whose end result reaches the
+register block in the first cycle of a core reset is aborted in the same
+way and raises no DONE cause. Releases 1.0 and 1.1 raised IRQ_STATUS.DONE
+for it, and release 1.2 corrects that.
 
 9.4 Chain and ring in the column
 ================================

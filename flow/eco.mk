@@ -9,7 +9,7 @@ ECO_SRC     := $(BUILD)/eco
 ECO_OUT     := $(BUILD)/icu_eco
 ECO_PAIR    := $(BUILD)/icu_pair_eco
 ECO_START   := $(BUILD)/icu/final.odb
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
 # Bench runs that the bench patch adds
 ECO_RUNS    := interrupts
@@ -120,19 +120,19 @@ $(ECO_OUT)/handoff_%.sdc: $(ECO_OUT)/final.odb constraints/icu_%.sdc scripts/han
 ECO_CHECK = $(MAKE) DESIGN=icu OUT=$(ECO_OUT) LAYOUT_RULES=no
 
 # The ECO's GDS, LEF, Liberty, netlist, SPEF, SDC and pin alignment, with a
-# manifest naming release 1.1, in $(BUILD)/handoff
-handoff: eco_views $(ECO_OUT)/handoff_func.sdc $(ECO_OUT)/handoff_shift.sdc
+# manifest naming release 1.1, in $(BUILD)/handoff_1v1
+handoff_1v1: eco_views $(ECO_OUT)/handoff_func.sdc $(ECO_OUT)/handoff_shift.sdc
 	$(ECO_CHECK) CHECK_STAGE=final pin_alignment
-	scripts/handoff.sh $(BUILD) $(BUILD)/handoff icu_eco 1.1
+	scripts/handoff.sh $(BUILD) $(BUILD)/handoff_1v1 icu_eco 1.1
 
 # Release 1.1: release 1.0's layout, the ECO, the pair on the ECO's views,
 # the whole sign-off of icu_eco and icu_pair_eco and the project's checks
 # on the ECO's layout, with a summary; SIGNOFF_FLAGS may add --release or
 # --record. From a clean checkout, build/ starts empty.
-signoff:
-	BUILD=$(BUILD) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" MAKE="$(MAKE)" scripts/signoff_eco.sh
+signoff_1v1:
+	BUILD=$(BUILD) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" MAKE="$(MAKE)" RELEASE=1.1 scripts/signoff_eco.sh
 
-.PHONY: handoff signoff
+.PHONY: handoff_1v1 signoff_1v1
 
 # The ECO's cells over the register block, for the record
 $(eval $(call pair_stamp,$(ECO_OUT),picture_eco,flow/picture_eco.tcl flow/settings.tcl))

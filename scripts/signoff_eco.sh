@@ -1,20 +1,47 @@
 #!/bin/bash
 # ============================================================================
-# signoff_eco.sh  Release 1.1 to GDS, sign-off and own checks
+# signoff_eco.sh  An ECO release to GDS, sign-off and own checks
 # ============================================================================
 
-# Release 1.0's macro is built as its sources stand, the ECO is applied to
-# it, and the pair is built on the ECO's views and patched sources.
+# Release 1.0's macro is built as its sources stand, the ECOs up to the
+# release are applied to it in turn, and the pair is built on the last
+# ECO's views and patched sources.
 
-# Environment: BUILD (build folder), SIGNOFF_FLAGS (added to each sign-off
-# run), MAKE. Every step runs, so that one failure hides no other; the
-# exit status is non-zero if any step fails or a level is not SIGNOFF PASS.
+# Environment: RELEASE (1.1 or 1.2), BUILD (build folder), SIGNOFF_FLAGS
+# (added to each sign-off run), MAKE. Every step runs, so that one failure
+# hides no other; the exit status is non-zero if any step fails or a level
+# is not SIGNOFF PASS.
 
 set -u
 
 build=${BUILD:-build}
 flags=${SIGNOFF_FLAGS:-}
 make=${MAKE:-make}
+release=${RELEASE:-1.2}
+
+# per release: its ECO targets, the layout, pair and source folders, the
+# start of its floorplan check and its sign-off configurations
+case $release in
+    1.1)
+        eco_targets="eco_gds"
+        views_target=eco_views
+        pair_target=eco_pair
+        name=icu_eco
+        sources=eco
+        ;;
+    1.2)
+        eco_targets="eco_gds eco2_gds"
+        views_target=eco2_views
+        pair_target=eco2_pair
+        name=icu_eco2
+        sources=eco2
+        ;;
+    *)
+        echo "signoff_eco.sh: no release $release"
+        exit 2
+        ;;
+esac
+pair_name=icu_pair_${name#icu_}
 logs=$build/signoff_logs
 mkdir -p "$logs"
 results=$logs/results.txt
@@ -53,9 +80,11 @@ level() {
 # ============================================================================
 
 step layout_icu       $make DESIGN=icu BUILD="$build" gds
-step eco_icu          $make BUILD="$build" eco_gds
-step views_icu_eco    $make BUILD="$build" eco_views
-step layout_icu_pair  $make BUILD="$build" eco_pair
+for target in $eco_targets; do
+    step "$target"    $make BUILD="$build" "$target"
+done
+step views_$name      $make BUILD="$build" $views_target
+step layout_icu_pair  $make BUILD="$build" $pair_target
 
 # ============================================================================
 # Own checks, beside the sign-off runs
@@ -64,10 +93,10 @@ step layout_icu_pair  $make BUILD="$build" eco_pair
 # They only read the layouts, and the sign-off runs read none of their
 # results, so they run while the macro is signed off. Each reads the ECO's
 # layout through the main Makefile's rules, which then build nothing.
-eco=$build/icu_eco
+eco=$build/$name
 check="$make DESIGN=icu BUILD=$build OUT=$eco LAYOUT_RULES=no"
-pair="$make DESIGN=icu_pair BUILD=$build ICU_OUT=$eco PAIR_OUT=$build/icu_pair_eco VIEWS_DIR=$eco/views"
-eco_rtl="CHECKS=$eco/checks XCHECK_DESIGN=$build/eco/icu.json XCHECK_BENCH=$build/eco/tb/xcheck_tb.sv"
+pair="$make DESIGN=icu_pair BUILD=$build ICU_OUT=$eco PAIR_OUT=$build/$pair_name VIEWS_DIR=$eco/views"
+eco_rtl="CHECKS=$eco/checks XCHECK_DESIGN=$build/$sources/icu.json XCHECK_BENCH=$build/$sources/tb/xcheck_tb.sv"
 final_scan="SCAN_DB=$eco/final.odb SCAN_CHAINS=$eco/scan_order.txt CHECKS=$eco/checks_final"
 
 checks() {
@@ -87,6 +116,12 @@ checks() {
     step port_buffers_bad    $check port_buffers_bad
     step check_floorplan     $check CHECK_STAGE=final FLOORPLAN_FROM=$build/icu/floorplan.def check_floorplan
     step check_floorplan_bad $check check_floorplan_bad
+    step eco_paths_1v1       $make BUILD=$build ECO_PATHS_START=$build/icu/final.def ECO_PATHS_OUT=$build/icu_eco eco_paths
+    if [ "$release" = 1.2 ]; then
+        step eco_paths_1v2   $make BUILD=$build ECO_PATHS_START=$build/icu_eco/final.def ECO_PATHS_OUT=$eco eco_paths
+        step interrupts_1v1_bad $make BUILD=$build interrupts_1v1_bad
+    fi
+    step eco_paths_bad       $make BUILD=$build ECO_PATHS_START=$build/icu/final.def ECO_PATHS_OUT=$build/icu_eco eco_paths_bad
 }
 checks &
 checks_job=$!
@@ -96,8 +131,8 @@ checks_job=$!
 # ============================================================================
 
 # The pair's levels check needs the ECO's run on the same GDS and RTL
-level icu_eco
-level icu_pair_eco
+level $name
+level $pair_name
 wait $checks_job
 
 # ============================================================================
@@ -105,7 +140,7 @@ wait $checks_job
 # ============================================================================
 
 echo
-echo "make signoff: release 1.1, $(git rev-parse --short HEAD), build folder $build, $(( ($(date +%s) - started) / 60 )) minutes"
+echo "make signoff: release $release, $(git rev-parse --short HEAD), build folder $build, $(( ($(date +%s) - started) / 60 )) minutes"
 sed 's/^/  /' "$results"
 if grep -q ' FAIL' "$results"; then
     echo "make signoff: FAIL"

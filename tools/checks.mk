@@ -90,3 +90,35 @@ scan_sim_bad: $(SCAN_NETLIST)
 	    if ! grep -Eq '^FAIL  chain +$(SCAN_CUT_CHAIN) ' $(CHECKS)/scan_cut/check.log; then \
 	        echo "scan_sim_bad: FAIL  chain $(SCAN_CUT_CHAIN) was not reported"; exit 1; fi; \
 	    echo "scan_sim_bad: PASS  the check refused the cut chain"
+
+# ============================================================================
+# Interrupt cause rule on the RTL it was written against
+# ============================================================================
+
+# The release 1.2 bench on release 1.1's RTL must fail its interrupts run
+# through the cause rule and the core reset sweep, at the offset where the
+# end result meets the first cycle of the core reset
+INTERRUPTS_BAD_RTL   ?= $(BUILD)/eco/icu.json
+INTERRUPTS_BAD_BENCH ?= $(BUILD)/eco2/icu.json
+INTERRUPTS_BAD_DIR   ?= $(BUILD)/eco2/interrupts_1v1_bad
+
+interrupts_1v1_bad: $(INTERRUPTS_BAD_RTL) $(INTERRUPTS_BAD_BENCH)
+	mkdir -p $(INTERRUPTS_BAD_DIR)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"] + json.load(open(sys.argv[2]))["bench"]["files"]))' \
+	    $(INTERRUPTS_BAD_RTL) $(INTERRUPTS_BAD_BENCH) > $(INTERRUPTS_BAD_DIR)/files.f
+	$(SIM) sim --seed 1 --timescale 1ns/1ps -f $(INTERRUPTS_BAD_DIR)/files.f --top icu_tb +test=interrupts \
+	    > $(INTERRUPTS_BAD_DIR)/sim.log 2>&1; \
+	    status=$$?; \
+	    grep -m 4 'irq cause rule: IRQ_STATUS\|step aborted by a core reset at offset\|offsets aborted' $(INTERRUPTS_BAD_DIR)/sim.log; \
+	    offsets=$$(grep -c 'check failed: step aborted by a core reset at offset' $(INTERRUPTS_BAD_DIR)/sim.log); \
+	    if [ $$status -ne 0 ] && ! grep -q '^BENCH FAIL' $(INTERRUPTS_BAD_DIR)/sim.log; then \
+	        echo "interrupts_1v1_bad: FAIL  the simulation did not run, see $(INTERRUPTS_BAD_DIR)/sim.log"; exit 1; fi; \
+	    if ! grep -q '^BENCH FAIL' $(INTERRUPTS_BAD_DIR)/sim.log || grep -q '^BENCH PASS' $(INTERRUPTS_BAD_DIR)/sim.log; then \
+	        echo "interrupts_1v1_bad: FAIL  the bench passed release 1.1's RTL"; exit 1; fi; \
+	    if ! grep -q 'check failed: irq cause rule: IRQ_STATUS.DONE raised' $(INTERRUPTS_BAD_DIR)/sim.log; then \
+	        echo "interrupts_1v1_bad: FAIL  the cause rule did not fail, see $(INTERRUPTS_BAD_DIR)/sim.log"; exit 1; fi; \
+	    if [ $$offsets -eq 0 ]; then \
+	        echo "interrupts_1v1_bad: FAIL  no offset of the sweep failed, see $(INTERRUPTS_BAD_DIR)/sim.log"; exit 1; fi; \
+	    echo "interrupts_1v1_bad: PASS  the bench refused release 1.1's RTL, $$offsets failing offset(s) of the sweep"
+
+.PHONY: interrupts_1v1_bad

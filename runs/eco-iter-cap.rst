@@ -175,22 +175,41 @@ unit's energy product and the SETTLE reciprocal square root. The worst
 hold path is a scan shift path from the SHAKE bond store into the
 integrator's velocity lane, where the chain crosses between units.
 
-The new paths were read in a timing session on the ECO's final database
-with its parasitics, at SS and FF, with the layout's constraints. Every
-path into the four changed registers meets with a wide margin, as given
-below.
+The new paths are reported by ``make eco_paths`` (scripts/eco_paths.tcl)
+with ``ECO_PATHS_START=build/icu/final.def ECO_PATHS_OUT=build/icu_eco``. It
+takes the 296 cells that the ECO's final DEF adds to release 1.0's and times
+every pin of each on the ECO's final database with its parasitics, setup at
+SS and hold at FF, one corner a session, in both modes. On the working build
+it gave the lines below, and every path into and out of the new cells meets
+with a wide margin.
+
+.. code-block:: text
+
+   eco_paths SS: 296 changed cells, worst setup slack +236.0 ps (ahb_hwdata[12] -> u_reg_block.irq_enable[2]$_DFFE_PP_/D)
+   eco_paths shift SS: 296 changed cells, worst setup slack +185.1 ps (core_rst_n -> u_reg_block.irq_enable[2]$_DFFE_PP_/D)
+   eco_paths FF: 296 changed cells, worst hold slack +32.1 ps (u_reg_block.irq_enable[1]$_DFFE_PP_/QN -> u_reg_block.irq_enable[2]$_DFFE_PP_/SI)
+   eco_paths shift FF: 296 changed cells, worst hold slack +32.1 ps (u_reg_block.irq_enable[1]$_DFFE_PP_/QN -> u_reg_block.irq_enable[2]$_DFFE_PP_/SI)
+
+The worst path of each register end is given below.
 
 ==================================================== ============== ==============
 Path end                                             Setup, SS (ps) Hold, FF (ps)
 ==================================================== ============== ==============
-``irq_enable[2]`` D (from ``ahb_hwdata[12]``)        +236.0         +56.8
-``irq_status[2]`` D                                  +237.0         +79.2
+``irq_enable[2]`` D (from ``ahb_hwdata[12]``)        +236.0         +54.6
+``irq_status[2]`` D                                  +237.0         +77.0
 ``irq_status[2]`` D from the result path (max delay) +793.9         none
 ``hrdata[2]`` D                                      +381.9         +92.3
 ``irq`` D                                            +1,524.1       +90.0
 ``irq_status[2]`` SI                                 +1,784.4       +34.1
-``irq_enable[2]`` SI                                 +1,790.2       +32.1
+``irq_enable[2]`` SI                                 +1,790.1       +32.1
 ==================================================== ============== ==============
+
+An earlier version of this table came from a timing session that no
+committed script made, with the slow and fast corners loaded together. Its
+hold figures into D from the bus ports were 2.2 ps higher (+56.8 and
++79.2 ps), because the port budgets count from the mean clock arrival, which
+mixes the corners in such a session. The figures above, one corner a
+session, replace them.
 
 *********************
 Metal-only alternative

@@ -12,38 +12,40 @@ slack at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
 specification's uncertainty. Before the clock tree the clocks are ideal, so
 no hold figure exists. Area is the placed cell and macro area.
 
-========================= ============= ============ ========== ======== ========== ======== ==========
-Run                       Stage reached WNS (ps)     TNS (ps)   Hold     Overflow   DRC      Area (um2)
-========================= ============= ============ ========== ======== ========== ======== ==========
-first-synthesis           placement     +25.3        0          none     none       none     31,971
-trial-placement (synth)   synthesis     -128.9 est.  -147,813   none     none       none     26,706
-trial-placement (gpl)     global place  -106.0       -13,899    none     none       none     30,074
-trial-placement (dpl)     placement     +18.6        0          none     none       none     30,224
-first-routed (place)      placement     +18.3        0          none     none       none     30,245
-first-routed (repair)     clock tree    +19.8        0          +7.7     none       none     31,006
-first-routed (grt)        global route  +12.0        0          +7.4     1 edge     none     31,266
-first-routed (drt)        GDS           +20.3        0          +6.4     1 edge     0        31,266
-first-routed (sign-off)   sign-off      +28.3 SS     0 (func)   +5.6 FF  1 edge     running  31,266
-pair-layout               GDS           none         none       none     0          0        none
-pair-timing (edge)        flat timing   +257.8 SS    0          +106 FF  none       none     none
-second-routed (place)     placement     +29.1        0          none     none       none     30,073
-second-routed (repair)    clock tree    +19.3        0          +9.1     none       none     31,013
-second-routed (grt)       global route  +11.3        0          +6.8     1 edge     none     31,371
-second-routed (drt)       GDS           +9.2         0          +3.5     1 edge     0        31,371
-second-routed (sign-off)  signed off    +20.8 SS     0          +4.3 FF  1 edge     0        31,205
-pair-signoff (edge)       flat timing   +292.3 SS    0          +125 FF  none       none     none
-pair-signoff (sign-off)   sign-off      -120.4 SS    -5,021     -222 SS  0          0        none
-pair-signoff (clocks)     sign-off      +145.0 SS    0          +1.9 FF  0          none     none
-scan-order (repair)       clock tree    +21.1        0          +8.9     none       none     30,760
-scan-order (grt)          global route  +8.6         0          +8.2     1 edge     none     31,000
-scan-order (drt)          GDS           +11.6        0          +7.8     1 edge     0        31,000
-release-1.0 (icu)         signed off    +21.6 SS     0          +8.3 FF  1 edge     0        30,835
-release-1.0 (icu_pair)    sign-off      +104.2 SS    0          +7.2 FF  0          0        none
-eco-iter-cap (eco)        GDS           +11.5        0          +7.8     none       0        31,022
-eco-iter-cap (sign-off)   sign-off      +21.4 SS     0          +8.3 FF  none       not run  30,857
-release-1.1 (icu_eco)     signed off    +21.4 SS     0          +8.3 FF  1 edge     0        30,857
-release-1.1 (icu_pair)    sign-off      +104.2 SS    0          +7.2 FF  0          0        none
-========================= ============= ============ ========== ======== ========== ======== ==========
+================================== ============= ============ ========== ======== ========== ======== ==========
+Run                                Stage reached WNS (ps)     TNS (ps)   Hold     Overflow   DRC      Area (um2)
+================================== ============= ============ ========== ======== ========== ======== ==========
+first-synthesis                    placement     +25.3        0          none     none       none     31,971
+trial-placement (synth)            synthesis     -128.9 est.  -147,813   none     none       none     26,706
+trial-placement (gpl)              global place  -106.0       -13,899    none     none       none     30,074
+trial-placement (dpl)              placement     +18.6        0          none     none       none     30,224
+first-routed (place)               placement     +18.3        0          none     none       none     30,245
+first-routed (repair)              clock tree    +19.8        0          +7.7     none       none     31,006
+first-routed (grt)                 global route  +12.0        0          +7.4     1 edge     none     31,266
+first-routed (drt)                 GDS           +20.3        0          +6.4     1 edge     0        31,266
+first-routed (sign-off)            sign-off      +28.3 SS     0 (func)   +5.6 FF  1 edge     running  31,266
+pair-layout                        GDS           none         none       none     0          0        none
+pair-timing (edge)                 flat timing   +257.8 SS    0          +106 FF  none       none     none
+second-routed (place)              placement     +29.1        0          none     none       none     30,073
+second-routed (repair)             clock tree    +19.3        0          +9.1     none       none     31,013
+second-routed (grt)                global route  +11.3        0          +6.8     1 edge     none     31,371
+second-routed (drt)                GDS           +9.2         0          +3.5     1 edge     0        31,371
+second-routed (sign-off)           signed off    +20.8 SS     0          +4.3 FF  1 edge     0        31,205
+pair-signoff (edge)                flat timing   +292.3 SS    0          +125 FF  none       none     none
+pair-signoff (sign-off)            sign-off      -120.4 SS    -5,021     -222 SS  0          0        none
+pair-signoff (clocks)              sign-off      +145.0 SS    0          +1.9 FF  0          none     none
+scan-order (repair)                clock tree    +21.1        0          +8.9     none       none     30,760
+scan-order (grt)                   global route  +8.6         0          +8.2     1 edge     none     31,000
+scan-order (drt)                   GDS           +11.6        0          +7.8     1 edge     0        31,000
+release-1.0 (icu)                  signed off    +21.6 SS     0          +8.3 FF  1 edge     0        30,835
+release-1.0 (icu_pair)             sign-off      +104.2 SS    0          +7.2 FF  0          0        none
+eco-iter-cap (eco)                 GDS           +11.5        0          +7.8     none       0        31,022
+eco-iter-cap (sign-off)            sign-off      +21.4 SS     0          +8.3 FF  none       not run  30,857
+release-1.1 (icu_eco)              signed off    +21.4 SS     0          +8.3 FF  1 edge     0        30,857
+release-1.1 (icu_pair)             sign-off      +104.2 SS    0          +7.2 FF  0          0        none
+eco-done-at-core-reset (eco)       GDS           +11.5        0          +7.8     none       0        31,022
+eco-done-at-core-reset (sign-off)  sign-off      +21.4 SS     0          +8.3 FF  none       0        30,856
+================================== ============= ============ ========== ======== ========== ======== ==========
 
 The first-routed rows after placement come from the flow as committed with
 the clock tree and routing stages; its placement differs from the trial
@@ -87,6 +89,9 @@ eco-iter-cap.rst                        ITER_CAP cause by ECO on the routed rele
                                         added, 37 removed, none moved; timing, frozen and checks pass
 release-1.1.rst                         make signoff from a clean clone with --release: SIGNOFF PASS
                                         for icu_eco; icu_pair_eco fails its port-buffer tool row
+eco-done-at-core-reset.rst              DONE cause gated by the core reset mark, by ECO on release 1.1:
+                                        one AND2 added, none moved, 3 nets rerouted; the bench's cause
+                                        rule and offset sweep fail release 1.1 at offset -3
 ======================================= =============================================================
 
 The file ``signoff.csv`` holds the main figures of the sign-off runs that

@@ -27,6 +27,20 @@ icu_eco,setup_slack_ns,0.021416
 icu_eco,synth_cells,130925
 icu_eco,timed_endpoints,153187
 icu_eco,wire_length_um,1.15856e+06
+icu_eco2,bench_step_cycles,3158
+icu_eco2,cell_area_um2,24448.5
+icu_eco2,core_area_um2,50753
+icu_eco2,die_area_um2,51443.5
+icu_eco2,excepted_endpoints,106992
+icu_eco2,exceptions,16
+icu_eco2,hold_slack_ns,0.008296
+icu_eco2,max_delays_ns,5.352
+icu_eco2,period_ns,1.176
+icu_eco2,power_mw,40.3585
+icu_eco2,setup_slack_ns,0.021416
+icu_eco2,synth_cells,133335
+icu_eco2,timed_endpoints,153187
+icu_eco2,wire_length_um,1.15857e+06
 icu_pair,cell_area_um2,0
 icu_pair,core_area_um2,105864
 icu_pair,die_area_um2,105864
@@ -53,3 +67,16 @@ icu_pair_eco,setup_slack_ns,0.10419
 icu_pair_eco,synth_cells,0
 icu_pair_eco,timed_endpoints,3290
 icu_pair_eco,wire_length_um,3400.96
+icu_pair_eco2,cell_area_um2,0
+icu_pair_eco2,core_area_um2,105864
+icu_pair_eco2,die_area_um2,105864
+icu_pair_eco2,excepted_endpoints,50
+icu_pair_eco2,exceptions,18
+icu_pair_eco2,hold_slack_ns,0.007174
+icu_pair_eco2,max_delays_ns,5.352
+icu_pair_eco2,period_ns,1.176
+icu_pair_eco2,power_mw,80.718
+icu_pair_eco2,setup_slack_ns,0.10419
+icu_pair_eco2,synth_cells,0
+icu_pair_eco2,timed_endpoints,3290
+icu_pair_eco2,wire_length_um,3400.96

@@ -18,37 +18,49 @@ SRAMs form the memory spine left of centre, with the streams and integrator
 around it, SHAKE/RATTLE to the north-west, SETTLE over the east half, and
 TOPO and BPAR at the east band.
 
-**Release 1.1, commit `6fa508f`.** `icu_eco` is signed off: the release
-run of `make signoff SIGNOFF_FLAGS=--release` on a clean clone ended
-`SIGNOFF PASS icu_eco: 30 passed` under the release bars, with every
-project check passing on the ECO's layout (runs/release-1.1.rst).
-**`icu_pair_eco` is not signed off**: its run passed 29 checks, its record
-and its levels check against the ECO's run among them, and failed only
-electrical, on the port-buffer tool row that the release bars count as
-failed, as at release 1.0. `make signoff` took 171 minutes here, and
-exits 1 on the pair. Release 1.1 adds the ITER_CAP interrupt cause
-(IRQ_STATUS and IRQ_ENABLE bit 2) to the routed release 1.0 macro as an
-ECO: 296 cells added and 37 removed in the register block's area, no start
-cell moved, 615 nets routed again (runs/eco-iter-cap.rst).
+**Release 1.2, commit `1bbb272` (release run in progress).** `icu_eco2`
+passed a whole sign-off run on the working build (`SIGNOFF PASS icu_eco2:
+29 passed`), and the project's checks passed on its layout
+(runs/eco-done-at-core-reset.rst). `icu_pair_eco2` passed every check but
+electrical, which fails on the port-buffer tool row as at releases 1.0 and
+1.1, so the pair is not signed off. The run of `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of `1bbb272` was started and
+has not ended at this commit. Release 1.2 is a second ECO, on the routed
+release 1.1 macro: a step whose end result meets the first cycle of a core
+reset is aborted and no longer raises IRQ_STATUS.DONE. One AND2 gates the
+set pin of the DONE cause's next state with the core reset mark; no start
+cell moved, and only the three nets whose pins changed were routed again.
+
+**Release 1.1, commit `6fa508f`.** `icu_eco` was signed off from a clean
+clone (`SIGNOFF PASS icu_eco: 30 passed` under the release bars);
+`icu_pair_eco` was not, on its port-buffer tool row (runs/release-1.1.rst).
+It adds the ITER_CAP interrupt cause (IRQ_STATUS and IRQ_ENABLE bit 2) to
+the routed release 1.0 macro as an ECO: 296 cells added and 37 removed in
+the register block's area, no start cell moved, 615 nets routed again
+(runs/eco-iter-cap.rst). `make signoff_1v1` and `make handoff_1v1` are
+its named targets.
 
 **Release 1.0, commit `f84fcbb`.** `icu` was signed off from a clean clone
 (`SIGNOFF PASS icu: 29 passed` under the release bars); `icu_pair` was not,
 on its port-buffer tool row (runs/release-1.0.rst). `make signoff_1v0`
-still builds and signs off release 1.0 alone, since its RTL, bench,
-scripts, constraints and configurations are unchanged; the ECO's RTL and
-bench changes are patches in eco/ that make applies to a copy.
+still builds and signs off release 1.0 alone. Its RTL, bench, scripts,
+constraints and configurations are unchanged, since the RTL and bench
+changes of both ECOs are patches in eco/ that make applies to copies
+(release 1.1's to a copy of rtl/ and tb/, release 1.2's on top of that
+copy).
 
 **RTL freeze.** The RTL is frozen at commit `d907be1`, with the outline of
 320.76 x 160.38 um that 53% utilization gave at the floorplan (52.9%). Since
-then the layout changed (scan order by clock leaf), and release 1.1 changed
-the register block by ECO only.
+then the layout changed (scan order by clock leaf), and releases 1.1 and
+1.2 changed the register block by ECO only.
 
 ## Targets and results
 
-The figures below come from the release 1.1 run, `make signoff` with
-`SIGNOFF_FLAGS=--release` on a clean clone of commit `6fa508f`
-(runs/release-1.1.rst), on the ECO's layout, unless a row names another
-run. Release 1.0's figures are in runs/release-1.0.rst.
+The figures below come from the whole sign-off run of `icu_eco2` on the
+working build and the project's checks on its layout
+(runs/eco-done-at-core-reset.rst), unless a row names another run. Release
+1.1's figures are in runs/release-1.1.rst and release 1.0's in
+runs/release-1.0.rst.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target (specification) | Measured | Run |
@@ -56,8 +68,8 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in modes func and shift at SS, TT and FF, worst +21.4 ps at SS in func, +126.6 ps in shift | sign-off slack, 36 of 36 items |
 | Hold at FF (and SS, TT), 8 ps uncertainty | met, worst +8.3 ps at FF | sign-off slack |
 | Step of the stated load within 3,300 cycles | 3,158 cycles (largest of four workload steps) | bench run workload |
-| About 50,000 placed cells (estimate) | 130,925 synthesized cells; 153,271 placed with the clock tree, repair and 7,766 hold buffers | sign-off size and placement, `make hold_buffers` |
-| Planned size (ICU Specification, section 12): 132,062 instances, the six SRAMs among them; at most 1.5 times the locked 100,000 cells | 130,925 cells and six SRAMs | sign-off size |
+| About 50,000 placed cells (estimate) | 130,925 synthesized cells in the netlist laid out at release 1.0; 153,272 placed with the clock tree, repair, 7,766 hold buffers and the two ECOs' cells | sign-off placement, `make hold_buffers` |
+| Planned size (ICU Specification, section 12): 132,062 instances, the six SRAMs among them; at most 1.5 times the locked 100,000 cells | 133,335 cells and six SRAMs in the release 1.2 reference netlist (synthesized anew from the patched RTL, not laid out) | sign-off size |
 | Outline 320.76 x 160.38 um (locked die-area goal), 53% utilization | 51,443 um2, 52.9% at the floorplan, 60.8% routed | sign-off goals, `make vt_mix` |
 | Clock insertion at most 350 ps, skew within 80 ps | 313.8 ps latest and 38.6 ps skew at SS over every register and SRAM clock pin | `make clock_report` |
 | Edge registers within 10 ps of each other and of the mean arrival | 1.8 ps apart; earliest north register 2.9, 2.0 and 1.9 ps ahead of the mean at SS, TT and FF | `make clock_report` |
@@ -65,15 +77,15 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Static IR drop 2% for icu (3% per rail shared) | 1.61% VDD, 1.62% VSS (11.2 and 11.3 mV at BPAR) | sign-off ir |
 | SLVT at most 25% of cells | 10.5% of the routed cells | `make vt_mix` |
 | North and south pins at identical offsets and layers | 322 pairs and 204 edge straps aligned | `make pin_alignment` |
-| Two abutted copies meet setup and hold across the shared edge | worst hold +136.2 ps at FF, worst setup +298.7 ps at SS, with 25 ps of port skew either way | `make pair_timing` |
-| The pair meets its port budgets from the copies' mean arrival | worst setup +104.2 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | sign-off of icu_pair_eco, slack |
-| Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.3 ps | `make pair_timing` |
+| Two abutted copies meet setup and hold across the shared edge | worst hold +136.2 ps at FF, worst setup +298.7 ps at SS, with 25 ps of port skew either way | `make pair_timing` on release 1.2's views |
+| The pair meets its port budgets from the copies' mean arrival | worst setup +104.2 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | sign-off of icu_pair_eco2, slack |
+| Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.3 ps | `make pair_timing` on release 1.2's views |
 | Full scan, 16 chains | 16 chains (1,873 to 1,874 flops on core_clk, 2,118 on fab_clk), all shift in the routed netlist | `make scan_sim` |
 | No control output unknown after reset | 0 of 2,565 samples | `make xcheck` |
 | Coverage 90% of lines and branches | 98.5% of lines, 97.3% of branches | sign-off coverage |
-| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu_eco`); 28 of 30 and 19 of 20 (`icu_pair_eco`) | sign-off mutants |
-| ECO frozen: no start cell moved, ports, pins, outline and clock tree kept | cells moved 0, added 296, removed 37, nets rerouted 615, each at its bound | sign-off frozen and goals of icu_eco |
-| Netlist equal to the RTL | the ECO's netlist proved equal to the patched netlist, register by register; against the patched RTL all 487 outputs and 26,940 of 30,226 register next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off equiv and rtl |
+| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu_eco2`); 28 of 30 and 19 of 20 (`icu_pair_eco2`) | sign-off mutants |
+| ECO frozen: no start cell moved, ports, pins, outline and clock tree kept | release 1.2: cells moved 0, resized 0, added 1, removed 0, nets rerouted 3, against derived bounds of 0, 0, 1, 0 and 15; release 1.1: 0 moved, 296 added, 37 removed, 615 rerouted | sign-off frozen and goals of icu_eco2 and icu_eco |
+| Netlist equal to the RTL | the ECO's netlist proved equal to the patched netlist, 30,226 registers and every output; against the patched RTL 88,536 of 91,833 compare points proved and the rest over 20,000 random cycles | sign-off equiv and rtl |
 | Power of the workload at TT (estimate, SRAMs typical only) | 40.4 mW a copy, 29.5 mW of it the SRAMs | sign-off power |
 
 ## Closed and open
@@ -89,14 +101,18 @@ flat timing, `make signoff`, CI, and the review table with every finding of
 both reviews. Release 1.1 closes the ITER_CAP ECO: the RTL and bench
 patches, the ECO stage on the routed database, its own sign-off
 configuration with a frozen table and goals, the pair on the ECO's views,
-and the project's checks on the ECO's layout.
+and the project's checks on the ECO's layout. Release 1.2 closes the DONE
+cause fault in the same way, with the bench's cause rule and core reset
+sweep, a hand-written one-gate ECO, goals derived before the run and a
+report of every path through an ECO's cells (`make eco_paths`).
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
-- `icu_pair` and `icu_pair_eco`: the port-buffer check reads each copy as its view and finds
+- `icu_pair`, `icu_pair_eco` and `icu_pair_eco2`: the port-buffer check reads each copy as its view and finds
   no buffer between a pair port and the copy pin it meets. The copy buffers
   every such pin itself (`make port_buffers`), and the node puts no cell
-  between copies, so the item stays as a tool row.
+  between copies, so the item stays as a tool row. It was tried again on
+  release 1.2's views with signoff 1.6d, with the same result.
 - The global route of the macro leaves one gcell edge one track over its
   reduced capacity at the top edge of `u_v1`, where the spine's eastward
   nets cross the second SRAM pair; the detailed route closes it with no
@@ -105,12 +121,12 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
   reasoning and the side-by-side runs of runs/bench-mutants.rst, none of
   the survivors at either level changes an output, so no directed case was
   added; sign-off's own proofs decided none of them.
-- In the cycle in which a core reset begins, a step's result that reaches
-  the fabric side in that cycle sets IRQ_STATUS.DONE while STATUS shows the
-  step aborted with DONE clear. The bench's reset sweep found it in 5 of 40
-  reset times on the patched RTL. The patch does not touch that logic, so
-  release 1.0 has it too by reasoning; no run of release 1.0 showed it
-  (runs/eco-iter-cap.rst).
+- Releases 1.0 and 1.1 keep the fault that release 1.2 corrects: a step
+  whose end result reaches the fabric side in the first cycle of a core
+  reset raises IRQ_STATUS.DONE although it is aborted. The release 1.2
+  bench fails release 1.1's RTL at that one offset of its sweep
+  (`make interrupts_1v1_bad`); release 1.0 has the same logic by reasoning,
+  and no run of release 1.0 showed it.
 - The design is 2.6 times the statement of work's estimate of about 50,000
   cells. SETTLE alone is 57,000 cells, since one water every eight cycles
   needs at least 16 multipliers. The ICU Specification, section 12, gives
@@ -118,12 +134,17 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
 ## Use
 
-    make signoff        # release 1.1 from an empty build folder: release 1.0's layout, the ECO, the pair, checks and sign-off
+    make signoff        # release 1.2 from an empty build folder: release 1.0's layout, both ECOs, the pair, checks and sign-off
+    make signoff_1v1    # release 1.1: release 1.0's layout, its ECO, the pair, checks and sign-off of icu_eco and icu_pair_eco
     make signoff_1v0    # release 1.0 alone: both levels to GDS, checks and sign-off of icu and icu_pair
-    make handoff        # the ECO's GDS, LEF, Liberty, netlist, SPEF, SDC, pin report and manifest in build/handoff/
+    make handoff        # release 1.2's GDS, LEF, Liberty, netlist, SPEF, SDC, pin report and manifest in build/handoff/
+    make handoff_1v1    # the same of release 1.1 in build/handoff_1v1/
     make handoff_1v0    # the same of release 1.0 in build/handoff_1v0/
-    make eco_sources eco_synth eco eco_gds      # patched copy, its synthesis, the ECO stage, finish and GDS
-    make eco_views eco_pair eco_pair_timing     # the ECO's views, the pair on them and its flat timing
+    make eco_sources eco_synth eco eco_gds      # release 1.1: patched copy, its synthesis, the ECO stage, finish and GDS
+    make eco2_sources eco2_synth eco2 eco2_gds  # release 1.2, on release 1.1's layout
+    make eco2_views eco2_pair eco2_pair_timing  # release 1.2's views, the pair on them and its flat timing
+    make ECO_PATHS_START=build/icu_eco/final.def ECO_PATHS_OUT=build/icu_eco2 eco_paths   # paths through an ECO's cells at SS and FF
+    make interrupts_1v1_bad                     # the release 1.2 bench must fail release 1.1's RTL
     make synth place picture check_floorplan   # synthesis and layout through placement
     make layout picture_units                   # clock tree, routing, GDS, clock report, picture
     make DESIGN=icu views                       # LEF, Liberty at SS, TT, FF, netlist, SPEF, mean arrivals
@@ -131,8 +152,9 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
     make xcheck scan_sim hold_buffers port_buffers
     make ci                                     # the CI checks (the test command)
 
-The project's checks run on the ECO's layout through the same targets with
-`OUT=build/icu_eco LAYOUT_RULES=no`, as scripts/signoff_eco.sh shows.
+The project's checks run on an ECO's layout through the same targets with
+`OUT=build/icu_eco2 LAYOUT_RULES=no` (or `build/icu_eco`), as
+scripts/signoff_eco.sh shows.
 `make signoff` runs every step even after a failure, prints one line for
 each level and check, and exits 1 unless every check passes and each level
 ends `SIGNOFF PASS`. Release 1.0's run took 176 minutes here and 255 on

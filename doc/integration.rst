@@ -29,6 +29,15 @@ release 1.0 in the node. On them the pair's boundary arcs lie within 1.3 ps
 of flat timing at SS, TT and FF, as on release 1.0's (section 3.4).
 runs/eco-iter-cap.rst records the change.
 
+Release 1.2 corrects the DONE interrupt cause of a step that a core reset
+abandons (ICU Interface, sections 5 and 6.3) by a second ECO, on the routed
+release 1.1 layout. One AND2 was added in a free site beside the register
+block's interrupt logic, and three nets were routed again. No other cell,
+pin, wire or clock tree element changed, so the views of release 1.2
+replace those of release 1.1 with the same timing. On them the pair's
+boundary arcs lie within 1.3 ps of flat timing at SS, TT and FF in the
+working build. runs/eco-done-at-core-reset.rst records the change.
+
 The macro was signed off in release 1.0 (commit f84fcbb). The release run
 built it from a clean clone and ended ``SIGNOFF PASS icu: 29 passed`` under the release bars in modes ``func`` and
 ``shift``. A copy holds 153,012 placed cells and the six SRAMs, and a step

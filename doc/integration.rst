@@ -32,7 +32,7 @@ runs/eco-iter-cap.rst records the change.
 Release 1.2 corrects the DONE interrupt cause of a step that a core reset
 abandons (ICU Interface, sections 5 and 6.3) by a second ECO, on the routed
 release 1.1 layout. One AND2 was added in a free site beside the register
-block's interrupt logic, and three nets were routed again. No other cell,
+block's interrupt logic, and three nets were routed again. No other logic cell,
 pin, wire or clock tree element changed, so the views of release 1.2
 replace those of release 1.1 with the same timing. On them the pair's
 boundary arcs lie within 1.3 ps of flat timing at SS, TT and FF in the

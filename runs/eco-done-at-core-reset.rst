@@ -34,7 +34,11 @@ STATUS read must show the matching bits. An accepted START or a fabric
 reset in between drops the judgement, because START clears STATUS but not
 IRQ_STATUS. A known 0 survives a START only where STATUS showed the
 previous step over, since no cause can then be raised before the next
-step starts. Each run prints the raises that it judged. The step results
+step starts. STATUS with BUSY, DONE, ABORTED and SYNC all clear counts as
+over too (no step has run since the fabric reset). That case rests on the
+design keeping the rule while idle, so a design that raised a cause there
+could pass unseen, but no correct design fails. Each run prints the
+raises that it judged. The step results
 read of every run gained one STATUS read at the end of its burst, so that
 the rule is judged there, with the indexes of the earlier reads unchanged.
 

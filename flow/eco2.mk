@@ -51,8 +51,10 @@ $(ECO2_OUT)/synth.v: $(ECO2_OUT)/stamps/synth.sha | $(ECO2_SRC)/icu.json
 # ECO on the routed database
 # ============================================================================
 
-# A change written for this fault alone, found by query on the start
-eco2: $(ECO2_OUT)/routed.odb
+# A change written for this fault alone, found by query on the start. It
+# reads no netlist, but the patched netlist is built with it, since
+# sign-off proves the ECO against that netlist.
+eco2: $(ECO2_OUT)/routed.odb $(ECO2_OUT)/synth.v
 
 $(ECO2_OUT)/routed.odb: $(ECO2_START) $(ECO2_OUT)/stamps/eco.sha
 	cp $(ECO_OUT)/scan_order.txt $(ECO2_OUT)/scan_order.txt
@@ -62,7 +64,7 @@ $(ECO2_OUT)/routed.odb: $(ECO2_START) $(ECO2_OUT)/stamps/eco.sha
 $(ECO2_OUT)/final.odb: $(ECO2_OUT)/routed.odb $(ECO2_OUT)/stamps/finish.sha
 	DESIGN=icu BUILD_DIR=$(ECO2_OUT) $(PNR_RUN) flow/finish.tcl > $(ECO2_OUT)/finish.log 2>&1 || (tail -25 $(ECO2_OUT)/finish.log; exit 1)
 
-eco2_gds: $(ECO2_OUT)/final.gds
+eco2_gds: $(ECO2_OUT)/final.gds $(ECO2_OUT)/synth.v
 
 $(ECO2_OUT)/final.gds: $(ECO2_OUT)/final.odb $(ECO2_OUT)/stamps/gds.sha
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO2_OUT)/final.def INPUTS_FILE=$(ECO2_OUT)/gds_inputs.txt GDS_FILE=$@ \
@@ -82,7 +84,7 @@ $(ECO2_PAIR)/synth.v: $(ECO2_PAIR)/stamps/synth.sha | $(ECO2_SRC)/icu.json
 	DESIGN=icu_pair RTL_LIST=$(ECO2_PAIR)/rtl.f SDC_FILE=constraints/icu_pair_func.sdc OUT_DIR=$(ECO2_PAIR) BLACKBOXES=icu \
 	    $(SYNTH_RUN) > $(ECO2_PAIR)/synth.log 2>&1 || (tail -25 $(ECO2_PAIR)/synth.log; exit 1)
 
-eco2_views: $(ECO2_OUT)/final.gds
+eco2_views: $(ECO2_OUT)/final.gds $(ECO2_OUT)/synth.v
 	$(MAKE) $(ECO2_PAIR_VARS) views
 
 eco2_pair: eco2_views

@@ -18,14 +18,18 @@ SRAMs form the memory spine left of centre, with the streams and integrator
 around it, SHAKE/RATTLE to the north-west, SETTLE over the east half, and
 TOPO and BPAR at the east band.
 
-**Release 1.2, commit `1bbb272` (release run in progress).** `icu_eco2`
-passed a whole sign-off run on the working build (`SIGNOFF PASS icu_eco2:
-29 passed`), and the project's checks passed on its layout
-(runs/eco-done-at-core-reset.rst). `icu_pair_eco2` passed every check but
-electrical, which fails on the port-buffer tool row as at releases 1.0 and
-1.1, so the pair is not signed off. The run of `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of `1bbb272` was started and
-has not ended at this commit. Release 1.2 is a second ECO, on the routed
+**Release 1.2 (not yet released).** `icu_eco2` passed a whole sign-off
+run on the working build (`SIGNOFF PASS icu_eco2: 29 passed`), and the
+project's checks passed on its layout (runs/eco-done-at-core-reset.rst).
+The first release run, `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of `1bbb272`, built all three layouts and passed every project
+check, but `icu_eco2` failed size, equiv, gatesim and record, because no
+target built its reference netlist (runs/release-1.2.rst). Commit
+`11d9f9d` fixes that, and the macro's release-bar run is being repeated on
+the same build. `icu_pair_eco2` passed every check but electrical on the
+working build, which fails on the port-buffer tool row as at releases 1.0
+and 1.1, so the pair is not signed off.
+Release 1.2 is a second ECO, on the routed
 release 1.1 macro: a step whose end result meets the first cycle of a core
 reset is aborted and no longer raises IRQ_STATUS.DONE. One AND2 gates the
 set pin of the DONE cause's next state with the core reset mark; no start

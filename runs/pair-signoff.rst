@@ -212,6 +212,21 @@ puts no cell between copies, so the row stays as a tool row.
        25 input ports are read by nothing
         0 ports meet other logic first
 
+The row was tried again on signoff 1.6d for releases 1.0 and 1.1 on a
+working build rebuilt from commit ``fcc3ad7`` (``make gds views``, ``make
+DESIGN=icu_pair pair_gds``, ``make eco_pair``), with ``signoff run
+signoff/icu_pair.toml --only electrical`` and the same of
+``icu_pair_eco``, each with an ``--out`` folder of its own. Both ended as
+before (the verdict lines are cut after their open check):
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed, 19 s
+           fail port_buffers: 1374 ports meet logic with no buffer or pad between: c0_ahb_haddr[0], c0_ahb_haddr[10], c0_ahb_haddr[11], c0_ahb_haddr[1], c0_ahb_haddr[2] and 1369 more
+   SIGNOFF PARTIAL icu_pair (not signed off): 0 passed; open: electrical
+   OPEN  electrical   12 of 13 items passed, 21 s
+   SIGNOFF PARTIAL icu_pair_eco (not signed off): 0 passed; open: electrical
+
 ============================== ========================= =========================
 Figure                         Before                    After
 ============================== ========================= =========================

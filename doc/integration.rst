@@ -35,8 +35,10 @@ release 1.1 layout. One AND2 was added in a free site beside the register
 block's interrupt logic, and three nets were routed again. No other logic cell,
 pin, wire or clock tree element changed, so the views of release 1.2
 replace those of release 1.1 with the same timing. On them the pair's
-boundary arcs lie within 1.3 ps of flat timing at SS, TT and FF in the
-working build. runs/eco-done-at-core-reset.rst records the change.
+boundary arcs lie within 1.3 ps of flat timing at SS, TT and FF in
+release 1.2's release run (runs/release-1.2.rst), which ended ``SIGNOFF
+PASS icu_eco2: 30 passed`` under the release bars.
+runs/eco-done-at-core-reset.rst records the change.
 
 The macro was signed off in release 1.0 (commit f84fcbb). The release run
 built it from a clean clone and ended ``SIGNOFF PASS icu: 29 passed`` under the release bars in modes ``func`` and

@@ -92,9 +92,9 @@ release-1.1.rst                         make signoff from a clean clone with --r
 eco-done-at-core-reset.rst              DONE cause gated by the core reset mark, by ECO on release 1.1:
                                         one AND2 added, none moved, 3 nets rerouted; the bench's cause
                                         rule and offset sweep fail release 1.1 at offset -3
-release-1.2.rst                         make signoff from a clean clone with --release: layouts and
-                                        checks pass; icu_eco2 failed on its missing reference netlist,
-                                        which the ECO targets now build
+release-1.2.rst                         make signoff from a clean clone with --release: SIGNOFF PASS
+                                        for icu_eco2, 20 checks pass; icu_pair_eco2 fails its
+                                        port-buffer tool row; a first run failed on a missing netlist
 ======================================= =============================================================
 
 The file ``signoff.csv`` holds the main figures of the sign-off runs that

@@ -18,17 +18,14 @@ SRAMs form the memory spine left of centre, with the streams and integrator
 around it, SHAKE/RATTLE to the north-west, SETTLE over the east half, and
 TOPO and BPAR at the east band.
 
-**Release 1.2 (not yet released).** `icu_eco2` passed a whole sign-off
-run on the working build (`SIGNOFF PASS icu_eco2: 29 passed`), and the
-project's checks passed on its layout (runs/eco-done-at-core-reset.rst).
-The first release run, `make signoff SIGNOFF_FLAGS=--release` on a clean
-clone of `1bbb272`, built all three layouts and passed every project
-check, but `icu_eco2` failed size, equiv, gatesim and record, because no
-target built its reference netlist (runs/release-1.2.rst). Commit
-`11d9f9d` fixes that, and the macro's release-bar run is being repeated on
-the same build. `icu_pair_eco2` passed every check but electrical on the
-working build, which fails on the port-buffer tool row as at releases 1.0
-and 1.1, so the pair is not signed off.
+**Release 1.2, commit `fcc3ad7`.** `icu_eco2` was signed off from a clean
+clone (`SIGNOFF PASS icu_eco2: 30 passed` under the release bars), and all
+20 project checks passed on its layout; `icu_pair_eco2` was not signed off,
+on its port-buffer tool row, as at releases 1.0 and 1.1
+(runs/release-1.2.rst). `make signoff` took 277 minutes on this
+machine and exited 1 on the pair. An earlier release run of `1bbb272`
+failed on a reference netlist that no target built; commit `11d9f9d`
+builds it.
 Release 1.2 is a second ECO, on the routed
 release 1.1 macro: a step whose end result meets the first cycle of a core
 reset is aborted and no longer raises IRQ_STATUS.DONE. One AND2 gates the
@@ -60,9 +57,10 @@ then the layout changed (scan order by clock leaf), and releases 1.1 and
 
 ## Targets and results
 
-The figures below come from the whole sign-off run of `icu_eco2` on the
-working build and the project's checks on its layout
-(runs/eco-done-at-core-reset.rst), unless a row names another run. Release
+The figures below come from release 1.2's release run: the whole sign-off
+of `icu_eco2` and the project's checks on its layout (runs/release-1.2.rst,
+with the same figures as the working build's run of
+runs/eco-done-at-core-reset.rst), unless a row names another run. Release
 1.1's figures are in runs/release-1.1.rst and release 1.0's in
 runs/release-1.0.rst.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
@@ -115,8 +113,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 - `icu_pair`, `icu_pair_eco` and `icu_pair_eco2`: the port-buffer check reads each copy as its view and finds
   no buffer between a pair port and the copy pin it meets. The copy buffers
   every such pin itself (`make port_buffers`), and the node puts no cell
-  between copies, so the item stays as a tool row. It was tried again on
-  release 1.2's views with signoff 1.6d, with the same result.
+  between copies, so the item stays as a tool row. It was tried again with
+  signoff 1.6d on the pairs of all three releases, with the same result.
 - The global route of the macro leaves one gcell edge one track over its
   reduced capacity at the top edge of `u_v1`, where the spine's eastward
   nets cross the second SRAM pair; the detailed route closes it with no

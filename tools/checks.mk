@@ -122,3 +122,62 @@ interrupts_1v1_bad: $(INTERRUPTS_BAD_RTL) $(INTERRUPTS_BAD_BENCH)
 	    echo "interrupts_1v1_bad: PASS  the bench refused release 1.1's RTL, $$offsets failing offset(s) of the sweep"
 
 .PHONY: interrupts_1v1_bad
+
+# ============================================================================
+# Release 1.3 bench runs on release 1.2's RTL
+# ============================================================================
+
+# The release 1.3 bench on release 1.2's RTL must fail both runs that it
+# adds. stream_carry fails through the force words dropped after step 0's
+# last atom and the step that then never ends, and chain_late through the
+# step 5 word that the north copy passed before its START, which leaves its
+# CHAIN_STATUS at tag 4. The pair's descriptions are written with icu.json.
+STREAM_BAD_RTL   ?= $(BUILD)/eco2/icu.json
+STREAM_BAD_BENCH ?= $(BUILD)/eco3/icu.json
+STREAM_BAD_DIR   ?= $(BUILD)/eco3/stream_1v2_bad
+CHAIN_BAD_RTL    ?= $(BUILD)/eco2/icu_pair.json
+CHAIN_BAD_BENCH  ?= $(BUILD)/eco3/icu_pair.json
+CHAIN_BAD_DIR    ?= $(BUILD)/eco3/chain_1v2_bad
+
+BAD_FILES = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"] + json.load(open(sys.argv[2]))["bench"]["files"]))'
+
+stream_1v2_bad: $(STREAM_BAD_RTL) $(STREAM_BAD_BENCH)
+	mkdir -p $(STREAM_BAD_DIR)
+	$(BAD_FILES) $(STREAM_BAD_RTL) $(STREAM_BAD_BENCH) > $(STREAM_BAD_DIR)/files.f
+	$(SIM) sim --seed 1 --timescale 1ns/1ps -f $(STREAM_BAD_DIR)/files.f --top icu_tb +test=stream_carry \
+	    > $(STREAM_BAD_DIR)/sim.log 2>&1; \
+	    status=$$?; \
+	    grep -m 4 'after its last atom\|carried from step' $(STREAM_BAD_DIR)/sim.log; \
+	    dropped=$$(sed -n 's/^check failed: step 0 dropped \([0-9]*\) force words offered after its last atom.*/\1/p' \
+	        $(STREAM_BAD_DIR)/sim.log); \
+	    if [ $$status -ne 0 ] && ! grep -q '^BENCH FAIL' $(STREAM_BAD_DIR)/sim.log; then \
+	        echo "stream_1v2_bad: FAIL  the simulation did not run, see $(STREAM_BAD_DIR)/sim.log"; exit 1; fi; \
+	    if ! grep -q '^BENCH FAIL' $(STREAM_BAD_DIR)/sim.log || grep -q '^BENCH PASS' $(STREAM_BAD_DIR)/sim.log; then \
+	        echo "stream_1v2_bad: FAIL  the bench passed release 1.2's RTL"; exit 1; fi; \
+	    if [ -z "$$dropped" ]; then \
+	        echo "stream_1v2_bad: FAIL  no force word after the last atom was dropped, see $(STREAM_BAD_DIR)/sim.log"; exit 1; fi; \
+	    if ! grep -q 'check failed: step 1 on the force words carried from step 0 did not end' $(STREAM_BAD_DIR)/sim.log; then \
+	        echo "stream_1v2_bad: FAIL  the step on the carried words ended, see $(STREAM_BAD_DIR)/sim.log"; exit 1; fi; \
+	    echo "stream_1v2_bad: PASS  the bench refused release 1.2's RTL, $$dropped force words dropped after the last atom"
+
+chain_1v2_bad: $(dir $(CHAIN_BAD_RTL))icu.json $(dir $(CHAIN_BAD_BENCH))icu.json
+	mkdir -p $(CHAIN_BAD_DIR)
+	$(BAD_FILES) $(CHAIN_BAD_RTL) $(CHAIN_BAD_BENCH) > $(CHAIN_BAD_DIR)/files.f
+	$(SIM) sim --seed 1 --timescale 1ns/1ps -f $(CHAIN_BAD_DIR)/files.f --top icu_pair_tb +test=chain_late \
+	    > $(CHAIN_BAD_DIR)/sim.log 2>&1; \
+	    status=$$?; \
+	    grep -m 4 'step 5 south word\|c1 CHAIN_STATUS' $(CHAIN_BAD_DIR)/sim.log; \
+	    chain_status=$$(sed -n 's/^check failed: c1 CHAIN_STATUS is \([0-9a-f]*\), expected 00000152.*/\1/p' \
+	        $(CHAIN_BAD_DIR)/sim.log | head -1); \
+	    if [ $$status -ne 0 ] && ! grep -q '^BENCH FAIL' $(CHAIN_BAD_DIR)/sim.log; then \
+	        echo "chain_1v2_bad: FAIL  the simulation did not run, see $(CHAIN_BAD_DIR)/sim.log"; exit 1; fi; \
+	    if ! grep -q '^BENCH FAIL' $(CHAIN_BAD_DIR)/sim.log || grep -q '^BENCH PASS' $(CHAIN_BAD_DIR)/sim.log; then \
+	        echo "chain_1v2_bad: FAIL  the bench passed release 1.2's RTL"; exit 1; fi; \
+	    if ! grep -q 'check failed: chain word on red_out: step 5 south word held by the north copy before its START' \
+	        $(CHAIN_BAD_DIR)/sim.log; then \
+	        echo "chain_1v2_bad: FAIL  the north copy did not pass the step 5 word early, see $(CHAIN_BAD_DIR)/sim.log"; exit 1; fi; \
+	    if [ -z "$$chain_status" ]; then \
+	        echo "chain_1v2_bad: FAIL  the top's CHAIN_STATUS was not refused, see $(CHAIN_BAD_DIR)/sim.log"; exit 1; fi; \
+	    echo "chain_1v2_bad: PASS  the bench refused release 1.2's RTL, the step 5 word passed early and CHAIN_STATUS read $$chain_status"
+
+.PHONY: stream_1v2_bad chain_1v2_bad

@@ -282,7 +282,7 @@ Two findings were not taken, for the reasons given below.
        since its straps over the copies' M9 pins are its own supply pins
        (runs/pair-signoff.rst).
    * - N2
-     - A second constraint lane shortens the stated step by only about 3%.
-     - The figure is recorded in the specification. The lane count stays the
+     - A second constraint lane leaves the stated step nearly unchanged.
+     - The specification, section 10, says so. The lane count stays the
        specification's sizing parameter and is set at the first synthesis to
        come nearest the cell estimate.

@@ -421,7 +421,8 @@ The chain runs from the south copy to the north copy of a column. Exactly
 one copy of the column has CHAIN_HEAD set, normally the southmost copy that
 takes part in the steps, and each copy that adds its totals has
 CHAIN_ENABLE set. Both bits lie in STEP_CONFIG (ICU Interface, section 2.4).
-All copies of a column use the same STEP_TAG for the same step.
+All copies of a column use the same STEP_TAG for the same step and advance it
+from step to step as the ICU Interface, section 4.2, gives.
 
 At the south end of the column ``red_in_valid`` is tied low. The word that
 leaves the top copy on ``red_out`` holds the kinetic energy and the residual
@@ -447,7 +448,7 @@ Scan is full, in 16 chains stitched by location after global placement
 and ordered clock leaf by clock leaf once the tree stands. Every clock gate
 takes ``scan_en`` as its test enable, so all registers shift in mode
 ``shift``, and no chain mixes the two clocks. The lengths are listed below,
-30,224 registers in all. The scan shift simulation of the routed netlist
+30,226 registers in all. The scan shift simulation of the routed netlist
 shifts all 16 chains in their final order, and the hand-off netlist holds
 that order.
 
@@ -456,7 +457,7 @@ Chains             Clock        Length (flops)
 ================== ============ ==============
 0 and 7            ``core_clk`` 1,873
 1 to 6, 8 to 14    ``core_clk`` 1,874
-15                 ``fab_clk``  2,116
+15                 ``fab_clk``  2,118
 ================== ============ ==============
 
 ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n.

@@ -90,11 +90,14 @@ Force words are taken only in phase 1 of a step. The core expects the atoms
 in order from 0 to ATOM_COUNT - 1, with the step parity equal to bit 0 of
 STEP_TAG. A force word whose atom index or parity differs from the expected
 atom is taken and dropped, the expected atom stays the same, and the word is
-counted in the DROPPED field of STEP_COUNTS, which saturates at 65535. A step restarted after a core
-reset therefore skips the words that were left on the stream. Position words
-are sent in phase 3, one for every atom in atom order, with the step's parity.
-``force_in_ready`` is low outside phase 1 and while the core is in reset, and
-``pos_out_valid`` is low outside phase 3 and while the core is in reset.
+counted in the DROPPED field of STEP_COUNTS, which saturates at 65535. A step
+restarted after a core reset therefore skips the words that were left on the
+stream. Force words offered after the step's last atom wait for the next
+phase 1 and are checked there. The input buffer holds up to two of them, and
+``force_in_ready`` falls once it is full. Position words are sent in phase 3,
+one for every atom in atom order, with the step's parity. ``force_in_ready``
+is low outside phase 1 and while the core is in reset, and ``pos_out_valid``
+is low outside phase 3 and while the core is in reset.
 
 1.3 North and south edges
 -------------------------
@@ -157,10 +160,11 @@ Port                  Dir   Width Reset value  Function
 An address phase is accepted at a rising edge of ``fab_clk`` where
 ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. Every transfer
 has at least one wait state. A read ends in the second data cycle with the
-value that the register held in the first data cycle. A write takes
-``ahb_hwdata`` at the end of the data cycle before its last, so the next
-transfer sees the new value. The port has no HBURST or HPROT, and a burst is
-taken as a series of single transfers.
+value that the register held in the first data cycle. A write that does not
+wait for the command path (section 3) also ends in its second data cycle. A
+write takes ``ahb_hwdata`` at the end of the data cycle before its last, so
+the next transfer sees the new value. The port has no HBURST or HPROT, and a
+burst is taken as a series of single transfers.
 
 
 2. Register map
@@ -257,10 +261,10 @@ in the cycle that sets it.
 Bits   Field        Reset Description
 ====== ============ ===== =================================================================
 [0]    DONE         0     A step ended normally. A step whose end meets a core reset is
-                          aborted and does not set it (changed in release 1.2)
+                          aborted and does not set it
 [1]    ABORTED      0     A step was ended by a core reset
 [2]    ITER_CAP     0     A step ended normally with a SHAKE batch stopped at 16
-                          iterations. Added in release 1.1
+                          iterations
 ====== ============ ===== =================================================================
 
 2.3 Results
@@ -286,9 +290,14 @@ with its own totals in it. The core takes the first word with the tag of its
 current step that leaves the copy after START, provided CHAIN_ENABLE is set
 for the step. Under the rules of section 4.2 that word carries the copy's own
 totals, and a later word with the same tag, which passes unchanged, is not
-taken. In the top copy of a column the word holds the total of the column.
-The registers keep their values until the next such word and are cleared by
-the fabric reset only.
+taken. The exception is a word on ``red_in`` in the ``core_clk`` cycle
+before the core takes START or in that cycle. The copy decides on it as
+before the START, so a copy idle since its core reset passes a word of
+either cycle, and a copy whose previous step had CHAIN_ENABLE clear or
+CHAIN_HEAD set passes a word of the first. Such a word is still the one
+taken, without the copy's totals. In the top copy of a column the word holds
+the total of the column. The registers keep their values until the next such
+word and are cleared by the fabric reset only.
 
 ============= ======== ============ ==============================================================
 Register      Bits     Field        Description
@@ -420,20 +429,24 @@ of a step never waits for the chain.
 ---------
 
 The core combines its own totals with the chain as follows. A copy with
-CHAIN_HEAD set sends its own totals with a count of 1 at the end of its step
-and never waits for ``red_in``. A copy with CHAIN_ENABLE set and CHAIN_HEAD
-clear holds its own totals until a chain word with the same tag arrives, and
-then sends the combination with the count increased by 1, the kinetic
-energy sums added with saturation and the larger residual. An arriving word
-whose tag is newer than the held totals discards them and is held until the
-copy's own step with that tag ends. A word of a step that the copy takes no
-part in passes to ``red_out`` unchanged. That is the case for an older tag,
-and for every word while the copy is idle since its core reset, while its
-core is in reset or while CHAIN_ENABLE is clear. Tags compare modulo 16, and
-a tag is newer when the arriving tag minus the copy's tag, modulo 16, lies
-between 1 and 7. Only totals of the same step are ever added, so a copy
-that repeats a step after a core reset cannot mix its totals with those of
-another step.
+CHAIN_HEAD and CHAIN_ENABLE set sends its own totals with a count of 1 at the
+end of its step and never waits for ``red_in``. A copy with CHAIN_ENABLE set
+and CHAIN_HEAD clear holds its own totals until a chain word with the same tag
+arrives, and then sends the combination with the count increased by 1, the
+kinetic energy sums added with saturation and the larger residual. An arriving
+word whose tag is newer than that of the copy's own step is held until the
+copy's own step with that tag ends. It discards totals still held for the
+older step, and it is held in the same way when those totals were already
+combined or discarded. Every other word passes to ``red_out`` unchanged. That
+is the case for an older tag, for the tag of a step whose totals were already
+combined or discarded, and for every word while the copy is idle since its
+core reset, while its core is in reset, while CHAIN_ENABLE is clear or while
+CHAIN_HEAD is set. Tags compare modulo 16, and a tag is newer when the
+arriving tag minus the copy's tag, modulo 16, lies between 1 and 7. All copies
+of a column advance STEP_TAG by one, modulo 16, from each step to the next,
+and keep it when a step is repeated after a core reset. Only totals of the
+same step are ever added, so a copy that repeats a step after a core reset
+cannot mix its totals with those of another step.
 
 The pass-through choice and the chain registers' own logic take the core
 reset from the same synchronized signal, so a chain word is either passed or
@@ -486,12 +499,14 @@ Write to WIN_CMD                              INDEX beyond the range of the memo
 Write of START or WIN_CMD that waits for the  The core enters reset while it waits
 command path
 Any transfer in its data phase when the       Always, with the response given once the
-fabric reset is asserted, or accepted while   reset has ended
-the register block is in reset
+fabric reset reaches the register block, or   reset has ended
+accepted while the register block is in
+reset
 ============================================= =========================================
 
-Parameter writes are never refused. A write to CONTROL with START = 0 ends
-with OKAY whatever the state, and so does a write of RELOADED alone.
+Parameter writes are refused only in the rows marked Any. A write to CONTROL
+with START = 0 ends with OKAY whatever the state, and so does a write of
+RELOADED alone.
 
 
 5. Concurrent requests
@@ -545,9 +560,7 @@ Step end result and the first cycle of a core   The core reset wins. The step is
 reset in one ``fab_clk`` cycle                  section 6.3 gives: ABORTED and
                                                 IRQ_STATUS.ABORTED are set, while DONE,
                                                 ITER_CAP, IRQ_STATUS.DONE and
-                                                IRQ_STATUS.ITER_CAP keep their values. Changed
-                                                in release 1.2, since releases 1.0 and 1.1 also
-                                                set IRQ_STATUS.DONE
+                                                IRQ_STATUS.ITER_CAP keep their values
 Window command while STALE is set               Executed as usual, so that the memories can be
                                                 loaded again
 =============================================== ==================================================
@@ -601,37 +614,51 @@ Reset          Behaviour
                written. ``force_in_ready`` and ``pos_out_valid`` are low. The
                ring keeps running, and the chain passes every word unchanged
                until the copy's next START. The fabric side sets
-               STATUS.CORE_RESET. If BUSY was set by a step in progress, or the
-               core's run state is still awaited after a fabric reset, it clears
-               BUSY, sets ABORTED, STALE and IRQ_STATUS.ABORTED, and DONE stays
-               clear. START is then refused until the host has loaded the
-               positions and velocities again and written RELOADED, as section
-               4.3 describes. With no step in progress DONE and STALE keep
-               their values. In either case IRQ_STATUS.DONE and
-               IRQ_STATUS.ITER_CAP are not set and keep their values, also
-               for a step whose end result reaches the fabric side in the
-               first cycle of the reset (changed in release 1.2; section 5).
-               An outstanding window command is
-               abandoned and WIN_BUSY clears. A parameter write waiting for the
-               command path ends with OKAY and reaches the core at bring-up, and
-               a waiting START or WIN_CMD write ends with ERROR. When the reset
-               ends the core reports that no step is in progress, and SYNC clears
-               after the parameters are sent again
+               STATUS.CORE_RESET, and SYNC sets and WIN_BUSY clears in the
+               ``fab_clk`` cycle after CORE_RESET sets. If BUSY was set by a
+               step in progress, or the core's run state is still awaited after
+               a fabric reset, it clears BUSY, sets ABORTED, STALE and
+               IRQ_STATUS.ABORTED, and DONE stays clear. START is then refused
+               until the host has loaded the positions and velocities again and
+               written RELOADED, as section 4.3 describes. With no step in
+               progress DONE and STALE keep their values. In either case
+               IRQ_STATUS.DONE and IRQ_STATUS.ITER_CAP are not set and keep
+               their values, also for a step whose end result reaches the
+               fabric side in the first cycle of the reset (section 5). An
+               outstanding window command is abandoned. An
+               abandoned write leaves its word with the old or the new value,
+               and WIN_RDATA0..3 keep the data of the last read that completed.
+               A parameter write waiting for the command path ends with OKAY and
+               reaches the core at bring-up, and a waiting START or WIN_CMD
+               write ends with ERROR. When the reset ends the core reports that
+               no step is in progress, and SYNC clears after the parameters are
+               sent again
 ``fab_rst_n``  The register block and the fabric side of both paths are reset,
                and every register except STATUS.STALE takes its reset value.
                STALE keeps its value, so a fabric reset cannot hide an aborted
-               step from the host. The core side of both
-               paths is reset too, but a running step continues. At bring-up the
-               core reports the step as in progress, BUSY stays set and the
-               step's results arrive at its end as usual. A step that ended while
-               the fabric was in reset, or whose results were still in the result
-               path, is reported in the same way. Results that the fabric side
-               had taken and acknowledged before the reset are lost with it
+               step from the host. The core side of both paths is reset too, but
+               a running step continues. At bring-up the core reports the step
+               as in progress, BUSY stays set and the step's results arrive at
+               its end as usual. A step that ended while the fabric was in
+               reset, or whose results were still in the result path, is
+               reported in the same way. Results that the register block had
+               loaded before the reset reached it are lost with it, unless the
+               reset reaches the core side of the result path before the
+               acknowledge of the load has crossed back to the core, two to
+               three ``core_clk`` cycles after the ``fab_clk`` edge that loaded
+               them. The core then reports that step again after the bring-up,
+               in the same way. Only a load after ``fab_rst_n`` was asserted can
+               meet this.
+               A chain word on its way to the register block when the fabric
+               reset comes is lost, or loaded after the bring-up
 ``net_rst_n``  The two ring stages and the chain's edge registers are reset.
                ``ring_out_valid`` and ``red_out_valid`` are low and words arriving
                on ``ring_in`` and ``red_in`` are not taken. A chain word held at
                the edge is discarded, while the copy's own totals, which belong
-               to the core, are kept. Steps and registers are not affected
+               to the core, are kept. A head copy whose step ends while the net
+               reset is asserted does not send its own word, which falls due in
+               the ``core_clk`` cycle after the step ends. Steps and registers
+               are not affected
 ============== =====================================================================
 
 The fabric domain takes a reset of both domains as the power-on reset when it

@@ -446,9 +446,9 @@ A step runs in three phases.
 At the end of phase 3 the core returns the step's status, kinetic energy sum,
 residual maximum, cycle count, dropped force words and SHAKE iterations to the
 register block, which raises ``irq`` if enabled. A step that ends with
-ITER_CAP set (section 4.6) raises an interrupt cause of its own, added in
-release 1.1, so that the host learns of a capped batch without reading the
-status after every step. The end of a step never waits for the chain.
+ITER_CAP set (section 4.6) raises an interrupt cause of its own, so that
+the host learns of a capped batch without reading the status after every
+step. The end of a step never waits for the chain.
 
 A core reset during a step abandons it after some atoms have been written in
 place, and a step repeated on the memories as they stand would advance those
@@ -457,8 +457,7 @@ and answers START with ERROR until the host has loaded the positions and
 velocities again and written RELOADED. The interface specification, section
 4.3, gives the order of the restart. A step whose end result reaches the
 register block in the first cycle of a core reset is aborted in the same
-way and raises no DONE cause. Releases 1.0 and 1.1 raised IRQ_STATUS.DONE
-for it, and release 1.2 corrects that.
+way and raises no DONE cause.
 
 9.4 Chain and ring in the column
 ================================
@@ -525,14 +524,14 @@ Step                                                                   3,035
 The step takes 3,035 cycles (3.57 us at 850 MHz) against the specification's
 limit of 3,300 cycles, a margin of 265 cycles or 8%. Each cycle added to the
 iteration costs 48 cycles of the step, so the margin covers about five. A
-second lane shortens the step by only about 3%, because the bonds of a group
-depend on one another. The testbench measures the step at the stated load
-with force words offered each cycle. Its workload run gives 3,158 cycles for
-the largest of four steps (53 SHAKE iterations against the 48 of the stated
-load), counted from the end of the START transfer to ``irq`` and so
-including both crossings, against the limit of 3,300. The built units take
-ATOM_COUNT + 15 cycles for kick and drift and ATOM_COUNT + 9 for stream out,
-7 cycles more than the allowances above.
+second lane leaves the step nearly unchanged, because the bonds of a group
+wait for one another and an iteration of a batch still takes 30 cycles. The
+testbench measures the step at the stated load with force words offered each
+cycle. Its workload run gives 3,158 cycles for the largest of four steps (53
+SHAKE iterations against the 48 of the stated load), counted from the end of
+the START transfer to ``irq`` and so including both crossings, against the
+limit of 3,300. The built units take ATOM_COUNT + 15 cycles for kick and drift
+and ATOM_COUNT + 9 for stream out, 7 cycles more than the allowances above.
 
 
 ========================
@@ -870,7 +869,8 @@ and the LEF agree. Once the clock tree stands, each chain is ordered leaf by
 leaf, so that consecutive flops share a clock leaf and the shift paths need
 few hold buffers. Each chain keeps its first and last flop. The chains of
 each clock are balanced. Chains 0 and 7 hold 1,873 flops, chains 1 to 6 and
-8 to 14 hold 1,874, and chain 15 holds 2,116.
+8 to 14 hold 1,874, and chain 15 holds 2,118, which gives 30,226 flops in
+all.
 
 Every clock gate is an integrated clock-gating cell whose test enable is
 ``scan_en``, so that all gated registers shift in mode ``shift``. In that

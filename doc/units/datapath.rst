@@ -226,13 +226,15 @@ in the next phase 1.
 
 The force word carries fx, fy and fz in bits 95 to 0, the atom index in bits
 104 to 96 and the step parity in bit 105. The other bits are ignored. While
-``force_enable`` is high, the word at the head of the buffer is checked. It
-matches when its atom index equals the expected index, its parity bit equals
-``step_parity``, and fewer than ATOM_COUNT words have been forwarded in this
-phase 1. A matching word is offered to the integrator (``force_valid``) and
-leaves the buffer when the integrator takes it, which advances the expected
-index by one. A word that does not match leaves the buffer in the same cycle
-and is counted in ``drop_count``.
+``force_enable`` is high and fewer than ATOM_COUNT words have been forwarded
+in this phase 1, the word at the head of the buffer is checked. It matches
+when its atom index equals the expected index and its parity bit equals
+``step_parity``. A matching word is offered to the integrator (``force_valid``)
+and leaves the buffer when the integrator takes it, which advances the
+expected index by one. A word that does not match leaves the buffer in the
+same cycle and is counted in ``drop_count``. Once ATOM_COUNT words have been
+forwarded, the head word is neither forwarded nor dropped. The buffer then
+fills, ``force_in_ready`` falls, and the word is checked in the next phase 1.
 
 The expected index is zero while ``force_enable`` is low, so the first word of
 a step is checked against atom 0 from the first cycle of phase 1. In the
@@ -359,13 +361,15 @@ select between passing a word and combining it takes the unit's own
 synchronized core reset directly, so it changes in the same cycle in which
 the copy's own step state is cleared.
 
-Each copy keeps the state of its own step, which is none, running or done,
-with the tag of its step. ``start`` sets the state to running with the tag
-``step_tag``, and clears ``ke_sum`` and ``res_max``. ``step_end`` changes a
-running step to done, and ``ke_sum`` and ``res_max`` then hold the copy's own
-totals until the next ``start``. A copy that is not active returns to none.
-A combining copy can also hold one arriving word. A done own step whose tag is
-older than a held word's tag returns to none, because its totals are stale.
+Each copy keeps the state of its own step, which is none, running, done or
+ended, with the tag of its step. ``start`` sets the state to running with the
+tag ``step_tag``, and clears ``ke_sum`` and ``res_max``. ``step_end`` changes
+a running step to done, and ``ke_sum`` and ``res_max`` then hold the copy's own
+totals until the next ``start``. A done own step ends when it is combined,
+and also when its tag is older than a held word's tag, because its totals are
+then stale. An ended step keeps its tag until the next ``start``. A copy that
+is not active returns to none. A combining copy can also hold one arriving
+word.
 
 A head copy that takes part sends its own word at the end of its step, with
 the step tag, a count of 1 and its own totals. It never waits for ``red_in``.
@@ -387,20 +391,24 @@ condition holds applies.
      - None
    * - A word H is held and A's tag is newer than H's
      - H, combined with the own totals if the own step is done with H's tag
-     - A is held, and a done own step becomes none
+     - A is held, and a done own step with H's tag ends
    * - A word H is held
      - A unchanged
      - None
    * - Own step done, A's tag equal to its tag
      - A combined
-     - Own step becomes none
+     - Own step ends
    * - Own step done, A's tag newer
      - Nothing
-     - A is held, and the own step becomes none
+     - A is held, and the own step ends
    * - Own step running, A's tag equal or newer
      - Nothing
      - A is held
-   * - Otherwise (own step none, or A's tag older)
+   * - Own step ended, A's tag newer
+     - Nothing
+     - A is held
+   * - Otherwise (own step none, A's tag older, or own step ended and A's
+       tag equal)
      - A unchanged
      - None
 
@@ -422,9 +430,9 @@ word a step is the next cycle.
    * - Combining copy with a held word H whose tag equals the tag of its done
        own step
      - H combined
-     - H released, and the own step becomes none
+     - H released, and the own step ends
    * - A held word H that the copy does not combine, or whose tag is older
-       than the tag of the copy's running or done own step
+       than the tag of the copy's running, done or ended own step
      - H unchanged
      - H released
 

@@ -104,19 +104,19 @@ $(ECO2_OUT)/handoff_%.sdc: $(ECO2_OUT)/final.odb constraints/icu_%.sdc scripts/h
 ECO2_CHECK = $(MAKE) DESIGN=icu OUT=$(ECO2_OUT) LAYOUT_RULES=no
 
 # The ECO's GDS, LEF, Liberty, netlist, SPEF, SDC and pin alignment, with a
-# manifest naming release 1.2, in $(BUILD)/handoff
-handoff: eco2_views $(ECO2_OUT)/handoff_func.sdc $(ECO2_OUT)/handoff_shift.sdc
+# manifest naming release 1.2, in $(BUILD)/handoff_1v2
+handoff_1v2: eco2_views $(ECO2_OUT)/handoff_func.sdc $(ECO2_OUT)/handoff_shift.sdc
 	$(ECO2_CHECK) CHECK_STAGE=final pin_alignment
-	scripts/handoff.sh $(BUILD) $(BUILD)/handoff icu_eco2 1.2
+	scripts/handoff.sh $(BUILD) $(BUILD)/handoff_1v2 icu_eco2 1.2
 
 # Release 1.2: release 1.0's layout, both ECOs, the pair on the second
 # ECO's views, the whole sign-off of icu_eco2 and icu_pair_eco2 and the
 # project's checks on its layout, with a summary; SIGNOFF_FLAGS may add
 # --release or --record. From a clean checkout, build/ starts empty.
-signoff:
+signoff_1v2:
 	BUILD=$(BUILD) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" MAKE="$(MAKE)" RELEASE=1.2 scripts/signoff_eco.sh
 
-.PHONY: handoff signoff
+.PHONY: handoff_1v2 signoff_1v2
 
 # The ECO's gate and its three nets, close up, for the record
 $(eval $(call pair_stamp,$(ECO2_OUT),picture_eco2,flow/picture_eco2.tcl flow/settings.tcl))

@@ -40,6 +40,18 @@ release 1.2's release run (runs/release-1.2.rst), which ended ``SIGNOFF
 PASS icu_eco2: 30 passed`` under the release bars.
 runs/eco-done-at-core-reset.rst records the change.
 
+Release 1.3 corrects two faults that lost data under inputs the ICU
+Interface allows, by a third ECO on the routed release 1.2 layout. Force
+words offered after a step's last atom wait in the input buffer for the
+next phase 1 (ICU Interface, section 1.2), and a combining copy started
+after the copy below has sent its word holds that word for its own step
+(section 4.2). Six gates were added in free sites beside the stream
+controller's drop term and the chain's own-step logic, and 20 nets were
+routed again. No register, pin or clock tree element changed, so the chain
+lengths of section 7.1 stand and the views of release 1.3 replace those of
+release 1.2. runs/eco-stream-chain.rst records the
+change.
+
 The macro was signed off in release 1.0 (commit f84fcbb). The release run
 built it from a clean clone and ended ``SIGNOFF PASS icu: 29 passed`` under the release bars in modes ``func`` and
 ``shift``. A copy holds 153,012 placed cells and the six SRAMs, and a step

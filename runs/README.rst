@@ -45,6 +45,8 @@ release-1.1 (icu_eco)              signed off    +21.4 SS     0          +8.3 FF
 release-1.1 (icu_pair)             sign-off      +104.2 SS    0          +7.2 FF  0          0        none
 eco-done-at-core-reset (eco)       GDS           +11.5        0          +7.8     none       0        31,022
 eco-done-at-core-reset (sign-off)  sign-off      +21.4 SS     0          +8.3 FF  none       0        30,856
+eco-stream-chain (eco)             GDS           +11.5        0          +7.8     none       0        31,022
+eco-stream-chain (sign-off)        sign-off      +21.4 SS     0          +8.3 FF  none       not run  30,857
 ================================== ============= ============ ========== ======== ========== ======== ==========
 
 The first-routed rows after placement come from the flow as committed with
@@ -95,6 +97,9 @@ eco-done-at-core-reset.rst              DONE cause gated by the core reset mark,
 release-1.2.rst                         make signoff from a clean clone with --release: SIGNOFF PASS
                                         for icu_eco2, 20 checks pass; icu_pair_eco2 fails its
                                         port-buffer tool row; a first run failed on a missing netlist
+eco-stream-chain.rst                    Force words kept after the last atom and a newer chain word held
+                                        after a combination, by ECO on release 1.2: six gates added,
+                                        none moved, 21 nets rerouted; both new bench runs fail 1.2
 ======================================= =============================================================
 
 The file ``signoff.csv`` holds the main figures of the sign-off runs that

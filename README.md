@@ -136,17 +136,21 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
 ## Use
 
-    make signoff        # release 1.2 from an empty build folder: release 1.0's layout, both ECOs, the pair, checks and sign-off
+    make signoff        # release 1.3 from an empty build folder: release 1.0's layout, the three ECOs, the pair, checks and sign-off
+    make signoff_1v2    # release 1.2: release 1.0's layout, two ECOs, the pair, checks and sign-off of icu_eco2 and icu_pair_eco2
     make signoff_1v1    # release 1.1: release 1.0's layout, its ECO, the pair, checks and sign-off of icu_eco and icu_pair_eco
     make signoff_1v0    # release 1.0 alone: both levels to GDS, checks and sign-off of icu and icu_pair
-    make handoff        # release 1.2's GDS, LEF, Liberty, netlist, SPEF, SDC, pin report and manifest in build/handoff/
+    make handoff        # release 1.3's GDS, LEF, Liberty, netlist, SPEF, SDC, pin report and manifest in build/handoff/
+    make handoff_1v2    # the same of release 1.2 in build/handoff_1v2/
     make handoff_1v1    # the same of release 1.1 in build/handoff_1v1/
     make handoff_1v0    # the same of release 1.0 in build/handoff_1v0/
     make eco_sources eco_synth eco eco_gds      # release 1.1: patched copy, its synthesis, the ECO stage, finish and GDS
     make eco2_sources eco2_synth eco2 eco2_gds  # release 1.2, on release 1.1's layout
-    make eco2_views eco2_pair eco2_pair_timing  # release 1.2's views, the pair on them and its flat timing
-    make ECO_PATHS_START=build/icu_eco/final.def ECO_PATHS_OUT=build/icu_eco2 eco_paths   # paths through an ECO's cells at SS and FF
+    make eco3_sources eco3_synth eco3 eco3_gds  # release 1.3, on release 1.2's layout
+    make eco3_views eco3_pair eco3_pair_timing  # release 1.3's views, the pair on them and its flat timing
+    make ECO_PATHS_START=build/icu_eco2/final.def ECO_PATHS_OUT=build/icu_eco3 eco_paths  # paths through an ECO's cells at SS and FF
     make interrupts_1v1_bad                     # the release 1.2 bench must fail release 1.1's RTL
+    make stream_1v2_bad chain_1v2_bad           # the release 1.3 bench must fail release 1.2's RTL
     make synth place picture check_floorplan   # synthesis and layout through placement
     make layout picture_units                   # clock tree, routing, GDS, clock report, picture
     make DESIGN=icu views                       # LEF, Liberty at SS, TT, FF, netlist, SPEF, mean arrivals
@@ -155,7 +159,7 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
     make ci                                     # the CI checks (the test command)
 
 The project's checks run on an ECO's layout through the same targets with
-`OUT=build/icu_eco2 LAYOUT_RULES=no` (or `build/icu_eco`), as
+`OUT=build/icu_eco3 LAYOUT_RULES=no` (or `build/icu_eco2`, `build/icu_eco`), as
 scripts/signoff_eco.sh shows.
 `make signoff` runs every step even after a failure, prints one line for
 each level and check, and exits 1 unless every check passes and each level

@@ -49,8 +49,11 @@ after the copy below has sent its word holds that word for its own step
 controller's drop term and the chain's own-step logic, and 20 nets were
 routed again. No register, pin or clock tree element changed, so the chain
 lengths of section 7.1 stand and the views of release 1.3 replace those of
-release 1.2. runs/eco-stream-chain.rst records the
-change.
+release 1.2. Release 1.3's release run (runs/release-1.3.rst) ended
+``SIGNOFF PASS icu_eco3: 30 passed`` under the release bars, with setup
++21.4 ps at SS and hold +8.3 ps at FF as before, 30,226 registers in the 16
+chains, and the pair's boundary arcs within 1.3 ps of flat timing at SS,
+TT and FF. runs/eco-stream-chain.rst records the change.
 
 The macro was signed off in release 1.0 (commit f84fcbb). The release run
 built it from a clean clone and ended ``SIGNOFF PASS icu: 29 passed`` under the release bars in modes ``func`` and

@@ -18,6 +18,19 @@ SRAMs form the memory spine left of centre, with the streams and integrator
 around it, SHAKE/RATTLE to the north-west, SETTLE over the east half, and
 TOPO and BPAR at the east band.
 
+**Release 1.3, commit `fa06e71`.** `icu_eco3` was signed off from a clean
+clone (`SIGNOFF PASS icu_eco3: 30 passed` under the release bars), and all
+23 project checks passed on its layout (runs/release-1.3.rst). Release 1.3
+is a third ECO, on the routed release 1.2 macro, for two faults that lost
+data under inputs the interface allows: force words offered right after a
+step's last atom were taken and dropped, and a combining copy started after
+the copy below had sent its word passed that word on without its own
+totals. One OA211 at the stream controller's drop term and five gates at
+the chain's own-step logic fix both at their cause; no start cell moved and
+21 nets were routed again (runs/eco-stream-chain.rst). The sign-off
+configurations of release 1.3 also hold chain 15's scan ports to 0.6 ns in
+func and every scan port and `scan_en` to 3.0 ns in shift.
+
 **Release 1.2, commit `fcc3ad7`.** `icu_eco2` was signed off from a clean
 clone (`SIGNOFF PASS icu_eco2: 30 passed` under the release bars), and all
 20 project checks passed on its layout; `icu_pair_eco2` was not signed off,
@@ -46,32 +59,30 @@ its named targets.
 on its port-buffer tool row (runs/release-1.0.rst). `make signoff_1v0`
 still builds and signs off release 1.0 alone. Its RTL, bench, scripts,
 constraints and configurations are unchanged, since the RTL and bench
-changes of both ECOs are patches in eco/ that make applies to copies
-(release 1.1's to a copy of rtl/ and tb/, release 1.2's on top of that
-copy).
+changes of the ECOs are patches in eco/ that make applies to copies
+(release 1.1's to a copy of rtl/ and tb/, each later release's on top of
+the copy before it).
 
 **RTL freeze.** The RTL is frozen at commit `d907be1`, with the outline of
 320.76 x 160.38 um that 53% utilization gave at the floorplan (52.9%). Since
-then the layout changed (scan order by clock leaf), and releases 1.1 and
-1.2 changed the register block by ECO only.
+then the layout changed (scan order by clock leaf), and releases 1.1 to
+1.3 changed the logic by ECO only.
 
 ## Targets and results
 
-The figures below come from release 1.2's release run: the whole sign-off
-of `icu_eco2` and the project's checks on its layout (runs/release-1.2.rst,
-with the same figures as the working build's run of
-runs/eco-done-at-core-reset.rst), unless a row names another run. Release
-1.1's figures are in runs/release-1.1.rst and release 1.0's in
-runs/release-1.0.rst.
+The figures below come from release 1.3's release run: the whole sign-off
+of `icu_eco3` and the project's checks on its layout (runs/release-1.3.rst),
+unless a row names another run. The figures of releases 1.0 to 1.2 are in
+runs/release-1.0.rst, runs/release-1.1.rst and runs/release-1.2.rst.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in modes func and shift at SS, TT and FF, worst +21.4 ps at SS in func, +126.6 ps in shift | sign-off slack, 36 of 36 items |
+| Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in modes func and shift at SS, TT and FF, worst +21.4 ps at SS in func, +126.7 ps in shift | sign-off slack, 36 of 36 items |
 | Hold at FF (and SS, TT), 8 ps uncertainty | met, worst +8.3 ps at FF | sign-off slack |
 | Step of the stated load within 3,300 cycles | 3,158 cycles (largest of four workload steps) | bench run workload |
-| About 50,000 placed cells (estimate) | 130,925 synthesized cells in the netlist laid out at release 1.0; 153,272 placed with the clock tree, repair, 7,766 hold buffers and the two ECOs' cells | sign-off placement, `make hold_buffers` |
-| Planned size (ICU Specification, section 12): 132,062 instances, the six SRAMs among them; at most 1.5 times the locked 100,000 cells | 133,335 cells and six SRAMs in the release 1.2 reference netlist (synthesized anew from the patched RTL, not laid out) | sign-off size |
+| About 50,000 placed cells (estimate) | 130,925 synthesized cells in the netlist laid out at release 1.0; 153,278 placed with the clock tree, repair, 7,766 hold buffers and the three ECOs' cells | sign-off placement, `make hold_buffers` |
+| Planned size (ICU Specification, section 12): 132,062 instances, the six SRAMs among them; at most 1.5 times the locked 100,000 cells | 131,033 cells and six SRAMs in the release 1.3 reference netlist (synthesized anew from the patched RTL, not laid out) | sign-off size |
 | Outline 320.76 x 160.38 um (locked die-area goal), 53% utilization | 51,443 um2, 52.9% at the floorplan, 60.8% routed | sign-off goals, `make vt_mix` |
 | Clock insertion at most 350 ps, skew within 80 ps | 313.8 ps latest and 38.6 ps skew at SS over every register and SRAM clock pin | `make clock_report` |
 | Edge registers within 10 ps of each other and of the mean arrival | 1.8 ps apart; earliest north register 2.9, 2.0 and 1.9 ps ahead of the mean at SS, TT and FF | `make clock_report` |
@@ -79,15 +90,15 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Static IR drop 2% for icu (3% per rail shared) | 1.61% VDD, 1.62% VSS (11.2 and 11.3 mV at BPAR) | sign-off ir |
 | SLVT at most 25% of cells | 10.5% of the routed cells | `make vt_mix` |
 | North and south pins at identical offsets and layers | 322 pairs and 204 edge straps aligned | `make pin_alignment` |
-| Two abutted copies meet setup and hold across the shared edge | worst hold +136.2 ps at FF, worst setup +298.7 ps at SS, with 25 ps of port skew either way | `make pair_timing` on release 1.2's views |
-| The pair meets its port budgets from the copies' mean arrival | worst setup +104.2 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | sign-off of icu_pair_eco2, slack |
-| Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.3 ps | `make pair_timing` on release 1.2's views |
+| Two abutted copies meet setup and hold across the shared edge | worst hold +136.2 ps at FF, worst setup +298.7 ps at SS, with 25 ps of port skew either way | `make pair_timing` on release 1.3's views |
+| The pair meets its port budgets from the copies' mean arrival | worst setup +104.2 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | sign-off of icu_pair_eco3, slack |
+| Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.3 ps | `make pair_timing` on release 1.3's views |
 | Full scan, 16 chains | 16 chains (1,873 to 1,874 flops on core_clk, 2,118 on fab_clk), all shift in the routed netlist | `make scan_sim` |
 | No control output unknown after reset | 0 of 2,565 samples | `make xcheck` |
 | Coverage 90% of lines and branches | 98.5% of lines, 97.3% of branches | sign-off coverage |
-| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu_eco2`); 28 of 30 and 19 of 20 (`icu_pair_eco2`) | sign-off mutants |
-| ECO frozen: no start cell moved, ports, pins, outline and clock tree kept | release 1.2: cells moved 0, resized 0, added 1, removed 0, nets rerouted 3, against derived bounds of 0, 0, 1, 0 and 15; release 1.1: 0 moved, 296 added, 37 removed, 615 rerouted | sign-off frozen and goals of icu_eco2 and icu_eco |
-| Netlist equal to the RTL | the ECO's netlist proved equal to the patched netlist, 30,226 registers and every output; against the patched RTL 88,536 of 91,833 compare points proved and the rest over 20,000 random cycles | sign-off equiv and rtl |
+| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu_eco3`); 28 of 30 and 19 of 20 (`icu_pair_eco3`) | sign-off mutants |
+| ECO frozen: no start cell moved, ports, pins, outline and clock tree kept | release 1.3: cells moved 0, resized 0, added 6, removed 0, nets rerouted 21, against derived bounds of 0, 0, 6, 0 and 100; release 1.2: 0 moved, 1 added, 3 rerouted; release 1.1: 0 moved, 296 added, 37 removed, 615 rerouted | sign-off frozen and goals of icu_eco3, icu_eco2 and icu_eco |
+| Netlist equal to the RTL | the ECO's netlist proved equal to the patched netlist, 30,226 registers and every output; against the patched RTL 88,542 of 91,833 compare points proved and the rest over 64 random runs of 20,000 cycles | sign-off equiv and rtl |
 | Power of the workload at TT (estimate, SRAMs typical only) | 40.4 mW a copy, 29.5 mW of it the SRAMs | sign-off power |
 
 ## Closed and open
@@ -106,15 +117,18 @@ configuration with a frozen table and goals, the pair on the ECO's views,
 and the project's checks on the ECO's layout. Release 1.2 closes the DONE
 cause fault in the same way, with the bench's cause rule and core reset
 sweep, a hand-written one-gate ECO, goals derived before the run and a
-report of every path through an ECO's cells (`make eco_paths`).
+report of every path through an ECO's cells (`make eco_paths`). Release 1.3
+closes the force-word and chain faults in the same way, with a bench run
+for each that fails on release 1.2's RTL, a hand-written six-gate ECO, and
+port entries that hold the scan budgets of both modes.
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
-- `icu_pair`, `icu_pair_eco` and `icu_pair_eco2`: the port-buffer check reads each copy as its view and finds
+- `icu_pair`, `icu_pair_eco`, `icu_pair_eco2` and `icu_pair_eco3`: the port-buffer check reads each copy as its view and finds
   no buffer between a pair port and the copy pin it meets. The copy buffers
   every such pin itself (`make port_buffers`), and the node puts no cell
   between copies, so the item stays as a tool row. It was tried again with
-  signoff 1.6d on the pairs of all three releases, with the same result.
+  signoff 1.6d on the pairs of all four releases, with the same result.
 - The global route of the macro leaves one gcell edge one track over its
   reduced capacity at the top edge of `u_v1`, where the spine's eastward
   nets cross the second SRAM pair; the detailed route closes it with no
@@ -129,6 +143,12 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
   bench fails release 1.1's RTL at that one offset of its sweep
   (`make interrupts_1v1_bad`); release 1.0 has the same logic by reasoning,
   and no run of release 1.0 showed it.
+- Releases 1.0 to 1.2 keep the two faults that release 1.3 corrects: force
+  words offered right after a step's last atom are dropped, and a combining
+  copy started after the copy below has sent its word passes it on without
+  its own totals. The release 1.3 bench fails release 1.2's RTL on both
+  (`make stream_1v2_bad chain_1v2_bad`); releases 1.0 and 1.1 have the same
+  logic by reasoning and were not run.
 - The design is 2.6 times the statement of work's estimate of about 50,000
   cells. SETTLE alone is 57,000 cells, since one water every eight cycles
   needs at least 16 multipliers. The ICU Specification, section 12, gives

@@ -47,6 +47,8 @@ eco-done-at-core-reset (eco)       GDS           +11.5        0          +7.8   
 eco-done-at-core-reset (sign-off)  sign-off      +21.4 SS     0          +8.3 FF  none       0        30,856
 eco-stream-chain (eco)             GDS           +11.5        0          +7.8     none       0        31,022
 eco-stream-chain (sign-off)        sign-off      +21.4 SS     0          +8.3 FF  none       not run  30,857
+release-1.3 (icu_eco3)             signed off    +21.4 SS     0          +8.3 FF  1 edge     0        30,857
+release-1.3 (icu_pair)             sign-off      +104.3 SS    0          +7.2 FF  0          0        none
 ================================== ============= ============ ========== ======== ========== ======== ==========
 
 The first-routed rows after placement come from the flow as committed with
@@ -100,6 +102,9 @@ release-1.2.rst                         make signoff from a clean clone with --r
 eco-stream-chain.rst                    Force words kept after the last atom and a newer chain word held
                                         after a combination, by ECO on release 1.2: six gates added,
                                         none moved, 21 nets rerouted; both new bench runs fail 1.2
+release-1.3.rst                         make signoff from a clean clone with --release: SIGNOFF PASS
+                                        for icu_eco3, 23 checks pass; icu_pair_eco3 fails its
+                                        port-buffer tool row
 ======================================= =============================================================
 
 The file ``signoff.csv`` holds the main figures of the sign-off runs that

@@ -227,6 +227,18 @@ before (the verdict lines are cut after their open check):
    OPEN  electrical   12 of 13 items passed, 21 s
    SIGNOFF PARTIAL icu_pair_eco (not signed off): 0 passed; open: electrical
 
+Release 1.3's pair was tried before its row was listed, on the working
+build of the release commit's sources (``signoff run
+signoff/icu_pair_eco3.toml --only electrical`` with an ``--out`` folder of
+its own). It named the same 1374 ports, so ``icu_pair_eco3`` carries the
+same tool row, with ``make port_buffers`` on the release 1.3 database
+standing in (987 buffered, 18 tied, 25 unread, none bare):
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 10 s
+           fail port_buffers: 1374 ports meet logic with no buffer or pad between: c0_ahb_haddr[0], c0_ahb_haddr[10], c0_ahb_haddr[11], c0_ahb_haddr[1], c0_ahb_haddr[2] and 1369 more
+
 ============================== ========================= =========================
 Figure                         Before                    After
 ============================== ========================= =========================

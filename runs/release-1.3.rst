@@ -22,11 +22,11 @@ Result
 ******
 
 The four layouts, every project check and the macro's sign-off passed.
-The summary lines of ``make signoff`` are given below, up to the macro's
-verdict.
+The summary lines of ``make signoff`` are given below.
 
 .. code-block:: text
 
+   make signoff: release 1.3, fa06e71, build folder build, 162 minutes
      layout_icu             PASS    420 s
      eco_gds                PASS    228 s
      eco2_gds               PASS    252 s
@@ -57,6 +57,8 @@ verdict.
      chain_1v2_bad          PASS      1 s
      eco_paths_bad          PASS     12 s
      signoff icu_eco3       SIGNOFF PASS icu_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults   5836 s
+     signoff icu_pair_eco3  FAIL SIGNOFF FAIL icu_pair_eco3 (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults   2655 s
+   make signoff: FAIL
 
 The macro's run ended as below. Setup is +21.4 ps at SS and hold +8.3 ps
 at FF in the functional mode (+126.7 ps and +8.3 ps in shift), the frozen
@@ -110,6 +112,35 @@ break too are not judged), and the record passed on all 16 figures.
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS icu_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+The pair's run followed on the same build and ended as below. Every check
+passed but electrical, on its one open row (the port-buffer tool row, which
+the release bars count as failed), so ``icu_pair_eco3`` is not signed off,
+as the pairs of releases 1.0 to 1.2 were not. Its levels check read the
+macro's own run through the macro's ``report`` entry and found it PASS on
+the same GDS and RTL, and its record passed on all 15 figures. Output setup
+is +104.3 ps at SS and hold +45.0 ps at SS and +7.2 ps at FF, two copies
+draw 80.72 mW at TT, mutants are caught 28 of 30 and 19 of 20, and DRC and
+LVS are clean. The whole ``make signoff`` took 162 minutes and exited 1 on
+the pair, with nothing else running on the machine after its first 25
+minutes.
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 34 s
+   PASS  sdc          23 of 23 items passed, 55 s
+   PASS  power        6 of 6 items passed, 541 s
+   PASS  lvs          7 of 7 items passed, 759 s
+   PASS  mutants      2 of 2 items passed, 1650 s
+   PASS  drc          3 of 3 items passed, 2651 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF FAIL icu_pair_eco3 (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The electrical failure is the tool row's (1374 ports named, the line cut
+after the start of the open row's reason, which signoff/pending gives in
+full).
+
 Port entries
 ============
 
@@ -118,7 +149,8 @@ release 1.3's configurations: ``scan_in[15]`` and ``scan_out[15]`` at
 0.6 ns in func ahead of the 0.35 ns entries of the other scan ports, and in
 shift 3.0 ns at the scan ports and ``scan_en`` and the functional budgets
 at the west (0.53 ns), north and south (0.41 ns) and AHB-Lite (1.0 ns)
-ports ahead of the catch-all. ``sdc 21 of 21 items passed`` at the macro,
+ports ahead of the catch-all. ``sdc 21 of 21 items passed`` at the macro
+and 23 of 23 at the pair,
 so every entry matched a port, since the check fails an entry that matches
 nothing. By the check's rule (the SDC's ``-max`` at least the entry) a
 budget relaxed below these entries would fail it; no such relaxed SDC was
@@ -161,3 +193,34 @@ Repeatability
 The working build on the same machine, made from the same sources before
 the clone, gave final DEFs of releases 1.0, 1.1, 1.2 and 1.3 and a release
 1.3 reference netlist equal, byte for byte, to the clean clone's.
+
+Hand-off
+========
+
+``make handoff`` in the same clone then wrote release 1.3's 15 hand-off
+files with their manifest, whose head reads as below. The working build's
+``make handoff`` on the same machine gave the same files: the manifests'
+checksums agree but for ``icu.gds``, and the two GDS files are equal with
+their library and structure date records left out. ``make handoff_1v2`` on
+the working build wrote release 1.2's files with a manifest naming release
+1.2.
+
+.. code-block:: text
+
+   ICU hand-off views
+   release 1.3
+   commit  fa06e71aa8a675771671acd223aa175631c29f78
+   handoff: PASS  15 files in build/handoff, listed in build/handoff/MANIFEST.txt
+
+****
+Open
+****
+
+- ``icu_pair_eco3:electrical:port_buffers``: the tool row of every pair
+  (runs/pair-signoff.rst), so no pair level is signed off.
+- The one global-route gcell edge and the mutants' margin of release 1.0
+  stay as listed (runs/global-route.rst, runs/bench-mutants.rst); the
+  mutants' survivors at the macro are the same as before.
+- ``make signoff_1v2``, ``make signoff_1v1`` and ``make signoff_1v0`` were
+  not run whole in this session; their layouts were rebuilt inside this run
+  and equal the working build's.

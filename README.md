@@ -20,7 +20,10 @@ TOPO and BPAR at the east band.
 
 **Release 1.3, commit `fa06e71`.** `icu_eco3` was signed off from a clean
 clone (`SIGNOFF PASS icu_eco3: 30 passed` under the release bars), and all
-23 project checks passed on its layout (runs/release-1.3.rst). Release 1.3
+23 project checks passed on its layout; `icu_pair_eco3` was not signed
+off, on its port-buffer tool row, as at releases 1.0 to 1.2
+(runs/release-1.3.rst). `make signoff` took 162 minutes on this machine
+and exited 1 on the pair. Release 1.3
 is a third ECO, on the routed release 1.2 macro, for two faults that lost
 data under inputs the interface allows: force words offered right after a
 step's last atom were taken and dropped, and a combining copy started after
@@ -91,7 +94,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | SLVT at most 25% of cells | 10.5% of the routed cells | `make vt_mix` |
 | North and south pins at identical offsets and layers | 322 pairs and 204 edge straps aligned | `make pin_alignment` |
 | Two abutted copies meet setup and hold across the shared edge | worst hold +136.2 ps at FF, worst setup +298.7 ps at SS, with 25 ps of port skew either way | `make pair_timing` on release 1.3's views |
-| The pair meets its port budgets from the copies' mean arrival | worst setup +104.2 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | sign-off of icu_pair_eco3, slack |
+| The pair meets its port budgets from the copies' mean arrival | worst setup +104.3 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | sign-off of icu_pair_eco3, slack |
 | Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.3 ps | `make pair_timing` on release 1.3's views |
 | Full scan, 16 chains | 16 chains (1,873 to 1,874 flops on core_clk, 2,118 on fab_clk), all shift in the routed netlist | `make scan_sim` |
 | No control output unknown after reset | 0 of 2,565 samples | `make xcheck` |

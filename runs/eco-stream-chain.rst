@@ -219,4 +219,6 @@ its report), with the copy's power typed in its configuration as 40.359
 mW. The pair's port-buffer tool row was tried on the release 1.3 views
 (``--only electrical``) with the same result as before: 1374 ports named.
 The other checks (DRC, LVS, IR, mutants, gate-level simulation, crossings,
-RTL comparison, coverage and the rest) ran only in the release run.
+RTL comparison, coverage and the rest) ran only in the release run, which
+passed all of them and ended ``SIGNOFF PASS icu_eco3: 30 passed`` with the
+same figures (runs/release-1.3.rst).

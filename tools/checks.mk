@@ -181,3 +181,35 @@ chain_1v2_bad: $(dir $(CHAIN_BAD_RTL))icu.json $(dir $(CHAIN_BAD_BENCH))icu.json
 	    echo "chain_1v2_bad: PASS  the bench refused release 1.2's RTL, the step 5 word passed early and CHAIN_STATUS read $$chain_status"
 
 .PHONY: stream_1v2_bad chain_1v2_bad
+
+# ============================================================================
+# Release 1.4 bench run on release 1.3's RTL
+# ============================================================================
+
+# The release 1.4 bench on release 1.3's RTL must fail the run interrupts
+# on the result registers alone: the step aborted at the offset where the
+# core reset meets its end result loads them, and every other check holds.
+RESULTS_BAD_RTL   ?= $(BUILD)/eco3/icu.json
+RESULTS_BAD_BENCH ?= $(BUILD)/eco4/icu.json
+RESULTS_BAD_DIR   ?= $(BUILD)/eco4/results_1v3_bad
+
+results_1v3_bad: $(RESULTS_BAD_RTL) $(RESULTS_BAD_BENCH)
+	mkdir -p $(RESULTS_BAD_DIR)
+	$(BAD_FILES) $(RESULTS_BAD_RTL) $(RESULTS_BAD_BENCH) > $(RESULTS_BAD_DIR)/files.f
+	$(SIM) sim --seed 1 --timescale 1ns/1ps -f $(RESULTS_BAD_DIR)/files.f --top icu_tb +test=interrupts \
+	    > $(RESULTS_BAD_DIR)/sim.log 2>&1; \
+	    status=$$?; \
+	    grep -m 4 'check failed\|at the end result.s edge' $(RESULTS_BAD_DIR)/sim.log; \
+	    offsets=$$(sed -n 's/^check failed: result registers loaded by an aborted step at offset \(-*[0-9]*\):.*/\1/p' \
+	        $(RESULTS_BAD_DIR)/sim.log | tr '\n' ' '); \
+	    if [ $$status -ne 0 ] && ! grep -q '^BENCH FAIL' $(RESULTS_BAD_DIR)/sim.log; then \
+	        echo "results_1v3_bad: FAIL  the simulation did not run, see $(RESULTS_BAD_DIR)/sim.log"; exit 1; fi; \
+	    if ! grep -q '^BENCH FAIL' $(RESULTS_BAD_DIR)/sim.log || grep -q '^BENCH PASS' $(RESULTS_BAD_DIR)/sim.log; then \
+	        echo "results_1v3_bad: FAIL  the bench passed release 1.3's RTL"; exit 1; fi; \
+	    if [ -z "$$offsets" ]; then \
+	        echo "results_1v3_bad: FAIL  no aborted step loaded the result registers, see $(RESULTS_BAD_DIR)/sim.log"; exit 1; fi; \
+	    if grep 'check failed' $(RESULTS_BAD_DIR)/sim.log | grep -qv 'result registers loaded by an aborted step'; then \
+	        echo "results_1v3_bad: FAIL  another check failed too, see $(RESULTS_BAD_DIR)/sim.log"; exit 1; fi; \
+	    echo "results_1v3_bad: PASS  the bench refused release 1.3's RTL, result registers loaded by the step aborted at offset $$offsets"
+
+.PHONY: results_1v3_bad

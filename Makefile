@@ -256,8 +256,8 @@ ci:
 	$(MAKE) DESIGN=icu global_place || status=1; \
 	$(MAKE) DESIGN=icu early_icu > $(BUILD)/early_icu.log 2>&1 & early=$$!; \
 	signoff run signoff/icu.toml --only lock,design,bench,coverage,mutants || status=1; \
-	$(MAKE) eco3_sources || status=1; \
-	signoff run signoff/icu_eco3.toml --only lock,design,bench || status=1; \
+	$(MAKE) eco4_sources || status=1; \
+	signoff run signoff/icu_eco4.toml --only lock,design,bench || status=1; \
 	$(MAKE) DESIGN=icu equivalence || status=1; \
 	$(MAKE) DESIGN=icu_pair early_icu_pair || status=1; \
 	$(MAKE) DESIGN=icu place check_floorplan || status=1; \
@@ -350,4 +350,5 @@ include flow/pair.mk
 include flow/eco.mk
 include flow/eco2.mk
 include flow/eco3.mk
+include flow/eco4.mk
 include flow/eco_paths.mk

@@ -110,19 +110,19 @@ $(ECO3_OUT)/handoff_%.sdc: $(ECO3_OUT)/final.odb constraints/icu_%.sdc scripts/h
 ECO3_CHECK = $(MAKE) DESIGN=icu OUT=$(ECO3_OUT) LAYOUT_RULES=no
 
 # The ECO's GDS, LEF, Liberty, netlist, SPEF, SDC and pin alignment, with a
-# manifest naming release 1.3, in $(BUILD)/handoff
-handoff: eco3_views $(ECO3_OUT)/handoff_func.sdc $(ECO3_OUT)/handoff_shift.sdc
+# manifest naming release 1.3, in $(BUILD)/handoff_1v3
+handoff_1v3: eco3_views $(ECO3_OUT)/handoff_func.sdc $(ECO3_OUT)/handoff_shift.sdc
 	$(ECO3_CHECK) CHECK_STAGE=final pin_alignment
-	scripts/handoff.sh $(BUILD) $(BUILD)/handoff icu_eco3 1.3
+	scripts/handoff.sh $(BUILD) $(BUILD)/handoff_1v3 icu_eco3 1.3
 
 # Release 1.3: release 1.0's layout, the three ECOs, the pair on the third
 # ECO's views, the whole sign-off of icu_eco3 and icu_pair_eco3 and the
 # project's checks on its layout, with a summary; SIGNOFF_FLAGS may add
 # --release or --record. From a clean checkout, build/ starts empty.
-signoff:
+signoff_1v3:
 	BUILD=$(BUILD) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" MAKE="$(MAKE)" RELEASE=1.3 scripts/signoff_eco.sh
 
-.PHONY: handoff signoff
+.PHONY: handoff_1v3 signoff_1v3
 
 # The ECO's gates and their nets, close up at the force stream and at the
 # chain, for the record

@@ -91,13 +91,13 @@ endef
 eco_paths_bad:
 	@mkdir -p $(ECO_PATHS_BAD)
 	$(call eco_paths_refusal,same_def,$(ECO_PATHS_OUT)/final.def,$(ECO_PATHS_OUT)/final.def,\
-	    the start as the ECO,no cell of .* is added or resized)
+	    the start as the ECO,no cell of .* is added. resized or rewired)
 	@awk '/^COMPONENTS/ { inside = 1 } \
 	    /^END COMPONENTS/ { sub(/- [^ ]+/, "- $(ECO_PATHS_MISSING_CELL)", last); print last; print; exit } \
 	    inside { print; if ($$1 == "-") last = $$0 }' $(ECO_PATHS_OUT)/final.def > $(ECO_PATHS_BAD)/missing_cell.def
 	$(call eco_paths_refusal,missing_cell,$(ECO_PATHS_START),$(ECO_PATHS_BAD)/missing_cell.def,\
 	    a cell that the database lacks,the database lacks 1 of the changed cells: $(ECO_PATHS_MISSING_CELL)$$)
-	@awk '/^COMPONENTS/ { inside = 1 } inside && $$2 != "$(ECO_PATHS_CONSTANT_CELL)" { print } /^END COMPONENTS/ { exit }' \
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !inside || $$2 != "$(ECO_PATHS_CONSTANT_CELL)" { print }' \
 	    $(ECO_PATHS_START) > $(ECO_PATHS_BAD)/constant_cell.def
 	$(call eco_paths_refusal,constant_cell,$(ECO_PATHS_BAD)/constant_cell.def,$(ECO_PATHS_OUT)/final.def,\
 	    a changed cell without a path,2 pins of changed cells have no setup or hold path: $(ECO_PATHS_CONSTANT_CELL)/)

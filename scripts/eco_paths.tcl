@@ -59,8 +59,55 @@ proc def_components {path} {
     return $masters
 }
 
+# Net by instance pin from the NETS section, where a net's pins stand
+# ahead of its first "+"
+proc def_connections {path} {
+    set channel [open $path]
+    set nets [dict create]
+    set found 0
+    while {[gets $channel line] >= 0} {
+        if {[string match "NETS *" $line]} {
+            set found 1
+            break
+        }
+    }
+    set net ""
+    set listing 0
+    while {$found && [gets $channel line] >= 0} {
+        if {[string match "END NETS*" $line]} {
+            break
+        }
+        if {[regexp {^\s*-\s+(\S+)(.*)$} $line -> net rest]} {
+            set listing 1
+            set line $rest
+        }
+        if {!$listing} {
+            continue
+        }
+        set plus [string first + $line]
+        if {$plus >= 0} {
+            set line [string range $line 0 [expr {$plus - 1}]]
+            set listing 0
+        }
+        if {[string first ";" $line] >= 0} {
+            set listing 0
+        }
+        foreach {- inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $line] {
+            if {$inst ne "PIN"} {
+                dict set nets "$inst $pin" $net
+            }
+        }
+    }
+    close $channel
+    if {!$found} {
+        error "$path has no NETS section"
+    }
+    return $nets
+}
+
 if {[catch {
     set start_masters [def_components $::env(START_DEF)]
+    set start_nets    [def_connections $::env(START_DEF)]
     set eco_masters   [def_components $::env(LAYOUT_DEF)]
 } message]} {
     fail $message
@@ -79,9 +126,9 @@ dict for {name master} $eco_masters {
         continue
     }
     if {![dict exists $start_masters $name]} {
-        lappend changed [list $name $master added ""]
+        lappend changed [list $name $master added "" {}]
     } elseif {[dict get $start_masters $name] ne $master} {
-        lappend changed [list $name $master resized [dict get $start_masters $name]]
+        lappend changed [list $name $master resized [dict get $start_masters $name] {}]
     }
 }
 set removed 0
@@ -90,10 +137,6 @@ dict for {name master} $start_masters {
         incr removed
     }
 }
-if {![llength $changed]} {
-    fail "no cell of $::env(LAYOUT_DEF) is added or resized against $::env(START_DEF)"
-}
-
 # ============================================================================
 # Layout
 # ============================================================================
@@ -122,6 +165,36 @@ if {[llength $wrong_master]} {
 set instances [llength [[block] getInsts]]
 if {$instances != [dict size $eco_masters]} {
     fail "$::env(LAYOUT_DEF) holds [dict size $eco_masters] components, the database $instances"
+}
+
+# A kept cell whose input pin the ECO moved to another net, with the moved
+# pins and their nets before and after
+set rewired 0
+foreach inst [[block] getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master in $untimed_masters || ![dict exists $start_masters $name] || [dict get $start_masters $name] ne $master} {
+        continue
+    }
+    set moved {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+        set old [expr {[dict exists $start_nets "$name $pin"] ? [dict get $start_nets "$name $pin"] : ""}]
+        if {$net ne $old} {
+            lappend moved [list $pin $old $net]
+        }
+    }
+    if {[llength $moved]} {
+        lappend changed [list $name $master rewired "" $moved]
+        incr rewired
+    }
+}
+if {![llength $changed]} {
+    fail "no cell of $::env(LAYOUT_DEF) is added, resized or rewired against $::env(START_DEF)"
 }
 
 source $platform_dir/setRC.tcl
@@ -169,7 +242,7 @@ set gates       0
 set clock_cells 0
 set worst ""
 foreach entry $changed {
-    lassign $entry def_name master change
+    lassign $entry def_name master change old_master moved
     set cell [get_cells $def_name]
     set name [get_full_name $cell]
     set pins [get_pins -of_objects $cell]
@@ -185,7 +258,12 @@ foreach entry $changed {
     }
 
     set probes {}
-    if {[llength $clock_pins]} {
+    if {$change eq "rewired"} {
+        foreach entry $moved {
+            set pin [get_pins -of_objects $cell -filter "lib_pin_name == [lindex $entry 0]"]
+            lappend probes $pin [expr {[llength $clock_pins] ? "-to" : "-through"}]
+        }
+    } elseif {[llength $clock_pins]} {
         incr flops
         foreach pin $pins {
             if {$pin in $clock_pins} {
@@ -286,6 +364,7 @@ say [format "%-11s %s" start      $::env(START_DEF)]
 title "Changed cells"
 say [format "%-12s %6d" added       [llength [lsearch -all -index 2 $changed added]]]
 say [format "%-12s %6d" resized     [llength [lsearch -all -index 2 $changed resized]]]
+say [format "%-12s %6d   kept cells with an input pin on another net" rewired $rewired]
 say [format "%-12s %6d" flops       $flops]
 say [format "%-12s %6d" gates       $gates]
 say [format "%-12s %6d" "clock cells" $clock_cells]
@@ -295,10 +374,19 @@ foreach entry [lsearch -all -inline -index 2 $changed resized] {
     lassign $entry name master change old_master
     say [format "resized      %s  %s to %s" $name $old_master $master]
 }
+foreach entry [lsearch -all -inline -index 2 $changed rewired] {
+    lassign $entry name master change old_master moved
+    foreach pin $moved {
+        lassign $pin pin_name old_net new_net
+        say [format "rewired      %s/%s  %s to %s" $name $pin_name [expr {$old_net eq "" ? "none" : $old_net}] \
+            [expr {$new_net eq "" ? "none" : $new_net}]]
+    }
+}
 
 title "Paths by cell"
 say "A flop has a line for each data pin, with the paths into it, and one for its"
-say "clock pin, with the paths out of it. A gate has the line of its worst pin."
+say "clock pin, with the paths out of it. A gate has the line of its worst pin,"
+say "and a kept cell that the ECO rewired the line of its worst moved pin."
 say ""
 say [format "%-42s %-22s %-8s %-4s %11s  %s" cell master change pin "slack (ps)" "path"]
 set timed_lines [lsearch -all -inline -not -exact -index 4 $lines ""]

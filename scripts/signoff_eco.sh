@@ -7,7 +7,7 @@
 # release are applied to it in turn, and the pair is built on the last
 # ECO's views and patched sources.
 
-# Environment: RELEASE (1.1, 1.2 or 1.3), BUILD (build folder), SIGNOFF_FLAGS
+# Environment: RELEASE (1.1 to 1.4), BUILD (build folder), SIGNOFF_FLAGS
 # (added to each sign-off run), MAKE. Every step runs, so that one failure
 # hides no other; the exit status is non-zero if any step fails or a level
 # is not SIGNOFF PASS.
@@ -17,7 +17,7 @@ set -u
 build=${BUILD:-build}
 flags=${SIGNOFF_FLAGS:-}
 make=${MAKE:-make}
-release=${RELEASE:-1.3}
+release=${RELEASE:-1.4}
 
 # per release: its ECO targets, the layout, pair and source folders, the
 # start of its floorplan check and its sign-off configurations
@@ -42,6 +42,13 @@ case $release in
         pair_target=eco3_pair
         name=icu_eco3
         sources=eco3
+        ;;
+    1.4)
+        eco_targets="eco_gds eco2_gds eco3_gds eco4_gds"
+        views_target=eco4_views
+        pair_target=eco4_pair
+        name=icu_eco4
+        sources=eco4
         ;;
     *)
         echo "signoff_eco.sh: no release $release"
@@ -128,10 +135,14 @@ checks() {
         step eco_paths_1v2   $make BUILD=$build ECO_PATHS_START=$build/icu_eco/final.def ECO_PATHS_OUT=$build/icu_eco2 eco_paths
         step interrupts_1v1_bad $make BUILD=$build interrupts_1v1_bad
     fi
-    if [ "$release" = 1.3 ]; then
-        step eco_paths_1v3   $make BUILD=$build ECO_PATHS_START=$build/icu_eco2/final.def ECO_PATHS_OUT=$eco eco_paths
+    if [ "$release" != 1.1 ] && [ "$release" != 1.2 ]; then
+        step eco_paths_1v3   $make BUILD=$build ECO_PATHS_START=$build/icu_eco2/final.def ECO_PATHS_OUT=$build/icu_eco3 eco_paths
         step stream_1v2_bad  $make BUILD=$build stream_1v2_bad
         step chain_1v2_bad   $make BUILD=$build chain_1v2_bad
+    fi
+    if [ "$release" = 1.4 ]; then
+        step eco_paths_1v4   $make BUILD=$build ECO_PATHS_START=$build/icu_eco3/final.def ECO_PATHS_OUT=$eco eco_paths
+        step results_1v3_bad $make BUILD=$build results_1v3_bad
     fi
     step eco_paths_bad       $make BUILD=$build ECO_PATHS_START=$build/icu/final.def ECO_PATHS_OUT=$build/icu_eco eco_paths_bad
 }

@@ -55,6 +55,14 @@ release 1.2. Release 1.3's release run (runs/release-1.3.rst) ended
 chains, and the pair's boundary arcs within 1.3 ps of flat timing at SS,
 TT and FF. runs/eco-stream-chain.rst records the change.
 
+Release 1.4 keeps the result registers of a step that a core reset aborts
+at its end (ICU Interface, sections 2.3 and 5) by a fourth ECO on the
+routed release 1.3 layout. One input pin of the result registers' clock
+gate moved to the gated end load that release 1.2 added, and two nets were
+routed again. No cell, pin or clock tree element changed, so the views of
+release 1.4 replace those of release 1.3. runs/eco-result-load.rst records
+the change.
+
 The macro was signed off in release 1.0 (commit f84fcbb). The release run
 built it from a clean clone and ended ``SIGNOFF PASS icu: 29 passed`` under the release bars in modes ``func`` and
 ``shift``. A copy holds 153,012 placed cells and the six SRAMs, and a step

@@ -49,6 +49,8 @@ eco-stream-chain (eco)             GDS           +11.5        0          +7.8   
 eco-stream-chain (sign-off)        sign-off      +21.4 SS     0          +8.3 FF  none       not run  30,857
 release-1.3 (icu_eco3)             signed off    +21.4 SS     0          +8.3 FF  1 edge     0        30,857
 release-1.3 (icu_pair)             sign-off      +104.3 SS    0          +7.2 FF  0          0        none
+eco-result-load (eco)              GDS           +11.5        0          +7.8     none       0        31,022
+eco-result-load (sign-off)         sign-off      +21.4 SS     0          +8.3 FF  none       not run  30,857
 ================================== ============= ============ ========== ======== ========== ======== ==========
 
 The first-routed rows after placement come from the flow as committed with
@@ -105,6 +107,10 @@ eco-stream-chain.rst                    Force words kept after the last atom and
 release-1.3.rst                         make signoff from a clean clone with --release: SIGNOFF PASS
                                         for icu_eco3, 23 checks pass; icu_pair_eco3 fails its
                                         port-buffer tool row
+eco-result-load.rst                     Result registers kept when a core reset aborts a step at its
+                                        end, by ECO on release 1.3: one pin moved to the gated end
+                                        load, no cell changed, 2 nets rerouted; the bench's sweep
+                                        fails release 1.3 at offset -3
 ======================================= =============================================================
 
 The file ``signoff.csv`` holds the main figures of the sign-off runs that

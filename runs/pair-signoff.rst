@@ -239,6 +239,18 @@ standing in (987 buffered, 18 tied, 25 unread, none bare):
    FAIL  electrical   12 of 13 items passed, 10 s
            fail port_buffers: 1374 ports meet logic with no buffer or pad between: c0_ahb_haddr[0], c0_ahb_haddr[10], c0_ahb_haddr[11], c0_ahb_haddr[1], c0_ahb_haddr[2] and 1369 more
 
+Release 1.4's pair was tried in the same way before its row was listed,
+on the working build of the fourth ECO's views (``signoff run
+signoff/icu_pair_eco4.toml --only electrical``, own ``--out``), with the
+same 1374 ports named, so ``icu_pair_eco4`` carries the same tool row and
+``make port_buffers`` on the release 1.4 database stands in again (987
+buffered, 18 tied, 25 unread, none bare):
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 13 s
+           fail port_buffers: 1374 ports meet logic with no buffer or pad between: c0_ahb_haddr[0], c0_ahb_haddr[10], c0_ahb_haddr[11], c0_ahb_haddr[1], c0_ahb_haddr[2] and 1369 more
+
 ============================== ========================= =========================
 Figure                         Before                    After
 ============================== ========================= =========================

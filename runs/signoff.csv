@@ -55,6 +55,20 @@ icu_eco3,setup_slack_ns,0.021416
 icu_eco3,synth_cells,131033
 icu_eco3,timed_endpoints,153187
 icu_eco3,wire_length_um,1.1586e+06
+icu_eco4,bench_step_cycles,3158
+icu_eco4,cell_area_um2,24449.1
+icu_eco4,core_area_um2,50753
+icu_eco4,die_area_um2,51443.5
+icu_eco4,excepted_endpoints,106992
+icu_eco4,exceptions,16
+icu_eco4,hold_slack_ns,0.008283
+icu_eco4,max_delays_ns,5.352
+icu_eco4,period_ns,1.176
+icu_eco4,power_mw,40.3588
+icu_eco4,setup_slack_ns,0.021416
+icu_eco4,synth_cells,131783
+icu_eco4,timed_endpoints,153187
+icu_eco4,wire_length_um,1.15861e+06
 icu_pair,cell_area_um2,0
 icu_pair,core_area_um2,105864
 icu_pair,die_area_um2,105864
@@ -107,3 +121,16 @@ icu_pair_eco3,setup_slack_ns,0.104293
 icu_pair_eco3,synth_cells,0
 icu_pair_eco3,timed_endpoints,3290
 icu_pair_eco3,wire_length_um,3400.96
+icu_pair_eco4,cell_area_um2,0
+icu_pair_eco4,core_area_um2,105864
+icu_pair_eco4,die_area_um2,105864
+icu_pair_eco4,excepted_endpoints,50
+icu_pair_eco4,exceptions,18
+icu_pair_eco4,hold_slack_ns,0.007174
+icu_pair_eco4,max_delays_ns,5.352
+icu_pair_eco4,period_ns,1.176
+icu_pair_eco4,power_mw,80.718
+icu_pair_eco4,setup_slack_ns,0.104293
+icu_pair_eco4,synth_cells,0
+icu_pair_eco4,timed_endpoints,3290
+icu_pair_eco4,wire_length_um,3400.96

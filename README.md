@@ -18,6 +18,14 @@ SRAMs form the memory spine left of centre, with the streams and integrator
 around it, SHAKE/RATTLE to the north-west, SETTLE over the east half, and
 TOPO and BPAR at the east band.
 
+**Release 1.4.** Release 1.4 is a fourth ECO, on the routed release 1.3
+macro: a step whose end result meets the first cycle of a core reset is
+aborted and no longer loads KE_SUM, RES_MAX, STEP_CYCLES and STEP_COUNTS.
+The end load itself now carries the core reset term, and in the layout one
+input pin of the result registers' clock gate moves to the gated end load
+that release 1.2 added; no cell is added, removed, moved or resized, and
+two nets were routed again (runs/eco-result-load.rst).
+
 **Release 1.3, commit `fa06e71`.** `icu_eco3` was signed off from a clean
 clone (`SIGNOFF PASS icu_eco3: 30 passed` under the release bars), and all
 23 project checks passed on its layout; `icu_pair_eco3` was not signed
@@ -69,7 +77,7 @@ the copy before it).
 **RTL freeze.** The RTL is frozen at commit `d907be1`, with the outline of
 320.76 x 160.38 um that 53% utilization gave at the floorplan (52.9%). Since
 then the layout changed (scan order by clock leaf), and releases 1.1 to
-1.3 changed the logic by ECO only.
+1.4 changed the logic by ECO only.
 
 ## Targets and results
 
@@ -123,15 +131,17 @@ sweep, a hand-written one-gate ECO, goals derived before the run and a
 report of every path through an ECO's cells (`make eco_paths`). Release 1.3
 closes the force-word and chain faults in the same way, with a bench run
 for each that fails on release 1.2's RTL, a hand-written six-gate ECO, and
-port entries that hold the scan budgets of both modes.
+port entries that hold the scan budgets of both modes. Release 1.4 closes
+the result registers' load at a core reset with a bench sweep that fails on
+release 1.3's RTL and an ECO that moves one pin.
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
-- `icu_pair`, `icu_pair_eco`, `icu_pair_eco2` and `icu_pair_eco3`: the port-buffer check reads each copy as its view and finds
+- `icu_pair` and the pairs of releases 1.1 to 1.4: the port-buffer check reads each copy as its view and finds
   no buffer between a pair port and the copy pin it meets. The copy buffers
   every such pin itself (`make port_buffers`), and the node puts no cell
   between copies, so the item stays as a tool row. It was tried again with
-  signoff 1.6d on the pairs of all four releases, with the same result.
+  signoff 1.6d on the pairs of all five releases, with the same result.
 - The global route of the macro leaves one gcell edge one track over its
   reduced capacity at the top edge of `u_v1`, where the spine's eastward
   nets cross the second SRAM pair; the detailed route closes it with no
@@ -152,6 +162,11 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
   its own totals. The release 1.3 bench fails release 1.2's RTL on both
   (`make stream_1v2_bad chain_1v2_bad`); releases 1.0 and 1.1 have the same
   logic by reasoning and were not run.
+- Releases 1.0 to 1.3 keep the fault that release 1.4 corrects: a step
+  aborted by a core reset that meets its end result loads the result
+  registers. The release 1.4 bench fails release 1.3's RTL at that one
+  offset of its sweep (`make results_1v3_bad`); the earlier releases have
+  the same logic by reasoning and were not run.
 - The design is 2.6 times the statement of work's estimate of about 50,000
   cells. SETTLE alone is 57,000 cells, since one water every eight cycles
   needs at least 16 multipliers. The ICU Specification, section 12, gives
@@ -159,21 +174,25 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
 ## Use
 
-    make signoff        # release 1.3 from an empty build folder: release 1.0's layout, the three ECOs, the pair, checks and sign-off
+    make signoff        # release 1.4 from an empty build folder: release 1.0's layout, the four ECOs, the pair, checks and sign-off
+    make signoff_1v3    # release 1.3: release 1.0's layout, three ECOs, the pair, checks and sign-off of icu_eco3 and icu_pair_eco3
     make signoff_1v2    # release 1.2: release 1.0's layout, two ECOs, the pair, checks and sign-off of icu_eco2 and icu_pair_eco2
     make signoff_1v1    # release 1.1: release 1.0's layout, its ECO, the pair, checks and sign-off of icu_eco and icu_pair_eco
     make signoff_1v0    # release 1.0 alone: both levels to GDS, checks and sign-off of icu and icu_pair
-    make handoff        # release 1.3's GDS, LEF, Liberty, netlist, SPEF, SDC, pin report and manifest in build/handoff/
+    make handoff        # release 1.4's GDS, LEF, Liberty, netlist, SPEF, SDC, pin report and manifest in build/handoff/
+    make handoff_1v3    # the same of release 1.3 in build/handoff_1v3/
     make handoff_1v2    # the same of release 1.2 in build/handoff_1v2/
     make handoff_1v1    # the same of release 1.1 in build/handoff_1v1/
     make handoff_1v0    # the same of release 1.0 in build/handoff_1v0/
     make eco_sources eco_synth eco eco_gds      # release 1.1: patched copy, its synthesis, the ECO stage, finish and GDS
     make eco2_sources eco2_synth eco2 eco2_gds  # release 1.2, on release 1.1's layout
     make eco3_sources eco3_synth eco3 eco3_gds  # release 1.3, on release 1.2's layout
-    make eco3_views eco3_pair eco3_pair_timing  # release 1.3's views, the pair on them and its flat timing
-    make ECO_PATHS_START=build/icu_eco2/final.def ECO_PATHS_OUT=build/icu_eco3 eco_paths  # paths through an ECO's cells at SS and FF
+    make eco4_sources eco4_synth eco4 eco4_gds  # release 1.4, on release 1.3's layout
+    make eco4_views eco4_pair eco4_pair_timing  # release 1.4's views, the pair on them and its flat timing
+    make ECO_PATHS_START=build/icu_eco3/final.def ECO_PATHS_OUT=build/icu_eco4 eco_paths  # paths through an ECO's cells and moved pins at SS and FF
     make interrupts_1v1_bad                     # the release 1.2 bench must fail release 1.1's RTL
     make stream_1v2_bad chain_1v2_bad           # the release 1.3 bench must fail release 1.2's RTL
+    make results_1v3_bad                        # the release 1.4 bench must fail release 1.3's RTL
     make synth place picture check_floorplan   # synthesis and layout through placement
     make layout picture_units                   # clock tree, routing, GDS, clock report, picture
     make DESIGN=icu views                       # LEF, Liberty at SS, TT, FF, netlist, SPEF, mean arrivals
@@ -182,7 +201,7 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
     make ci                                     # the CI checks (the test command)
 
 The project's checks run on an ECO's layout through the same targets with
-`OUT=build/icu_eco3 LAYOUT_RULES=no` (or `build/icu_eco2`, `build/icu_eco`), as
+`OUT=build/icu_eco4 LAYOUT_RULES=no` (or `build/icu_eco3` and earlier), as
 scripts/signoff_eco.sh shows.
 `make signoff` runs every step even after a failure, prints one line for
 each level and check, and exits 1 unless every check passes and each level

@@ -60,7 +60,11 @@ at its end (ICU Interface, sections 2.3 and 5) by a fourth ECO on the
 routed release 1.3 layout. One input pin of the result registers' clock
 gate moved to the gated end load that release 1.2 added, and two nets were
 routed again. No cell, pin or clock tree element changed, so the views of
-release 1.4 replace those of release 1.3. runs/eco-result-load.rst records
+release 1.4 replace those of release 1.3. Release 1.4's release run
+(runs/release-1.4.rst) ended ``SIGNOFF PASS icu_eco4: 30 passed`` under the
+release bars, with setup +21.4 ps at SS and hold +8.3 ps at FF as before,
+30,226 registers in the 16 chains, and the pair's boundary arcs within
+1.3 ps of flat timing at SS, TT and FF. runs/eco-result-load.rst records
 the change.
 
 The macro was signed off in release 1.0 (commit f84fcbb). The release run

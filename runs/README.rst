@@ -51,6 +51,8 @@ release-1.3 (icu_eco3)             signed off    +21.4 SS     0          +8.3 FF
 release-1.3 (icu_pair)             sign-off      +104.3 SS    0          +7.2 FF  0          0        none
 eco-result-load (eco)              GDS           +11.5        0          +7.8     none       0        31,022
 eco-result-load (sign-off)         sign-off      +21.4 SS     0          +8.3 FF  none       not run  30,857
+release-1.4 (icu_eco4)             signed off    +21.4 SS     0          +8.3 FF  1 edge     0        30,857
+release-1.4 (icu_pair)             sign-off      +104.3 SS    0          +7.2 FF  0          0        none
 ================================== ============= ============ ========== ======== ========== ======== ==========
 
 The first-routed rows after placement come from the flow as committed with
@@ -111,6 +113,9 @@ eco-result-load.rst                     Result registers kept when a core reset 
                                         end, by ECO on release 1.3: one pin moved to the gated end
                                         load, no cell changed, 2 nets rerouted; the bench's sweep
                                         fails release 1.3 at offset -3
+release-1.4.rst                         make signoff from a clean clone with --release: SIGNOFF PASS
+                                        for icu_eco4, 25 checks pass; icu_pair_eco4 fails its
+                                        port-buffer tool row
 ======================================= =============================================================
 
 The file ``signoff.csv`` holds the main figures of the sign-off runs that

@@ -212,3 +212,6 @@ electrical``) with the same result as before: 1374 ports named
 (runs/pair-signoff.rst). The other checks (DRC, LVS, IR, mutants,
 gate-level simulation, crossings, RTL comparison, coverage and the rest)
 run only in the release run.
+
+The release run of commit ``ab61256`` (runs/release-1.4.rst) ran them
+all and ended ``SIGNOFF PASS icu_eco4: 30 passed`` under the release bars.

@@ -18,7 +18,12 @@ SRAMs form the memory spine left of centre, with the streams and integrator
 around it, SHAKE/RATTLE to the north-west, SETTLE over the east half, and
 TOPO and BPAR at the east band.
 
-**Release 1.4.** Release 1.4 is a fourth ECO, on the routed release 1.3
+**Release 1.4, commit `ab61256`.** `icu_eco4` was signed off from a clean
+clone (`SIGNOFF PASS icu_eco4: 30 passed` under the release bars), and all
+25 project checks passed on its layout; `icu_pair_eco4` was not signed
+off, on its port-buffer tool row, as at releases 1.0 to 1.3
+(runs/release-1.4.rst). `make signoff` took 156 minutes on this machine
+and exited non-zero on the pair. Release 1.4 is a fourth ECO, on the routed release 1.3
 macro: a step whose end result meets the first cycle of a core reset is
 aborted and no longer loads KE_SUM, RES_MAX, STEP_CYCLES and STEP_COUNTS.
 The end load itself now carries the core reset term, and in the layout one
@@ -81,10 +86,10 @@ then the layout changed (scan order by clock leaf), and releases 1.1 to
 
 ## Targets and results
 
-The figures below come from release 1.3's release run: the whole sign-off
-of `icu_eco3` and the project's checks on its layout (runs/release-1.3.rst),
-unless a row names another run. The figures of releases 1.0 to 1.2 are in
-runs/release-1.0.rst, runs/release-1.1.rst and runs/release-1.2.rst.
+The figures below come from release 1.4's release run: the whole sign-off
+of `icu_eco4` and the project's checks on its layout (runs/release-1.4.rst),
+unless a row names another run. The figures of releases 1.0 to 1.3 are in
+runs/release-1.0.rst to runs/release-1.3.rst.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target (specification) | Measured | Run |
@@ -92,8 +97,8 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Core clock 850 MHz, setup at SS 0.63 V 100 C with 5% OCV | met in modes func and shift at SS, TT and FF, worst +21.4 ps at SS in func, +126.7 ps in shift | sign-off slack, 36 of 36 items |
 | Hold at FF (and SS, TT), 8 ps uncertainty | met, worst +8.3 ps at FF | sign-off slack |
 | Step of the stated load within 3,300 cycles | 3,158 cycles (largest of four workload steps) | bench run workload |
-| About 50,000 placed cells (estimate) | 130,925 synthesized cells in the netlist laid out at release 1.0; 153,278 placed with the clock tree, repair, 7,766 hold buffers and the three ECOs' cells | sign-off placement, `make hold_buffers` |
-| Planned size (ICU Specification, section 12): 132,062 instances, the six SRAMs among them; at most 1.5 times the locked 100,000 cells | 131,033 cells and six SRAMs in the release 1.3 reference netlist (synthesized anew from the patched RTL, not laid out) | sign-off size |
+| About 50,000 placed cells (estimate) | 130,925 synthesized cells in the netlist laid out at release 1.0; 153,278 placed with the clock tree, repair, 7,766 hold buffers and the ECOs' cells | sign-off placement, `make hold_buffers` |
+| Planned size (ICU Specification, section 12): 132,062 instances, the six SRAMs among them; at most 1.5 times the locked 100,000 cells | 131,783 cells and six SRAMs in the release 1.4 reference netlist (synthesized anew from the patched RTL, not laid out) | sign-off size |
 | Outline 320.76 x 160.38 um (locked die-area goal), 53% utilization | 51,443 um2, 52.9% at the floorplan, 60.8% routed | sign-off goals, `make vt_mix` |
 | Clock insertion at most 350 ps, skew within 80 ps | 313.8 ps latest and 38.6 ps skew at SS over every register and SRAM clock pin | `make clock_report` |
 | Edge registers within 10 ps of each other and of the mean arrival | 1.8 ps apart; earliest north register 2.9, 2.0 and 1.9 ps ahead of the mean at SS, TT and FF | `make clock_report` |
@@ -101,14 +106,14 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Static IR drop 2% for icu (3% per rail shared) | 1.61% VDD, 1.62% VSS (11.2 and 11.3 mV at BPAR) | sign-off ir |
 | SLVT at most 25% of cells | 10.5% of the routed cells | `make vt_mix` |
 | North and south pins at identical offsets and layers | 322 pairs and 204 edge straps aligned | `make pin_alignment` |
-| Two abutted copies meet setup and hold across the shared edge | worst hold +136.2 ps at FF, worst setup +298.7 ps at SS, with 25 ps of port skew either way | `make pair_timing` on release 1.3's views |
-| The pair meets its port budgets from the copies' mean arrival | worst setup +104.3 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | sign-off of icu_pair_eco3, slack |
-| Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.3 ps | `make pair_timing` on release 1.3's views |
+| Two abutted copies meet setup and hold across the shared edge | worst hold +136.2 ps at FF, worst setup +298.7 ps at SS, with 25 ps of port skew either way | `make pair_timing` on release 1.4's views |
+| The pair meets its port budgets from the copies' mean arrival | worst setup +104.3 ps at SS, hold +7.2 ps at FF, with the 25 ps range on `core_clk` | sign-off of icu_pair_eco4, slack |
+| Liberty at SS, TT, FF within 10 ps of flat timing | boundary arcs within 1.3 ps | `make pair_timing` on release 1.4's views |
 | Full scan, 16 chains | 16 chains (1,873 to 1,874 flops on core_clk, 2,118 on fab_clk), all shift in the routed netlist | `make scan_sim` |
 | No control output unknown after reset | 0 of 2,565 samples | `make xcheck` |
 | Coverage 90% of lines and branches | 98.5% of lines, 97.3% of branches | sign-off coverage |
-| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu_eco3`); 28 of 30 and 19 of 20 (`icu_pair_eco3`) | sign-off mutants |
-| ECO frozen: no start cell moved, ports, pins, outline and clock tree kept | release 1.3: cells moved 0, resized 0, added 6, removed 0, nets rerouted 21, against derived bounds of 0, 0, 6, 0 and 100; release 1.2: 0 moved, 1 added, 3 rerouted; release 1.1: 0 moved, 296 added, 37 removed, 615 rerouted | sign-off frozen and goals of icu_eco3, icu_eco2 and icu_eco |
+| Mutants 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 (`icu_eco4`); 28 of 30 and 19 of 20 (`icu_pair_eco4`) | sign-off mutants |
+| ECO frozen: no start cell moved, ports, pins, outline and clock tree kept | release 1.4: cells moved 0, resized 0, added 0, removed 0, nets rerouted 2, against derived bounds of 0, 0, 0, 0 and 10; release 1.3: 0 moved, 6 added, 21 rerouted; release 1.2: 0 moved, 1 added, 3 rerouted; release 1.1: 0 moved, 296 added, 37 removed, 615 rerouted | sign-off frozen and goals of icu_eco4, icu_eco3, icu_eco2 and icu_eco |
 | Netlist equal to the RTL | the ECO's netlist proved equal to the patched netlist, 30,226 registers and every output; against the patched RTL 88,542 of 91,833 compare points proved and the rest over 64 random runs of 20,000 cycles | sign-off equiv and rtl |
 | Power of the workload at TT (estimate, SRAMs typical only) | 40.4 mW a copy, 29.5 mW of it the SRAMs | sign-off power |
 
